@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/limay_pce.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-test cases docs lint bench mutants coverage early check-floorplan signoff clean
+.PHONY: all ci model-test cases docs lint bench mutants coverage early check-floorplan signoff signoff-checks clean
 
 all: place
 
@@ -40,6 +40,15 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+
+# the level from its sources to GDS, then the own scripts and the full sign-off (outside CI)
+signoff:
+	$(MAKE) flow-all
+	$(MAKE) signoff-checks
+
+# the own scripts and the full sign-off on the layout as built
+signoff-checks:
+	scripts/signoff_checks.sh
 
 clean:
 	rm -rf build/*

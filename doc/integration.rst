@@ -80,4 +80,9 @@ Scan
 Every flop is on one of nine chains: scan_in[7:0] and scan_out[7:0] on clk, scan_in[8] and
 scan_out[8] on ring_clk. scan_en selects shift and drives the test enable of every clock gate.
 test_mode bypasses the reset synchronizers, so that rst_n and ring_rst_n control their domains
-directly. The chains are not stitched yet; until they are, scan_out is tied low.
+directly. In the RTL scan_out is tied low; the flow swaps every flop for its scan twin after
+placement and stitches the chains, seven clk chains of 1,635 registers, one of 1,636 and a ring_clk
+chain of 542. After the clock tree each chain is restitched in falling order of clock arrival, so
+that a shift path rarely reaches a later clock. SDFH has only an inverting output, so a chain of n
+registers delivers its input inverted n times; the scan flush simulation uses the netlist as
+delivered.

@@ -77,3 +77,7 @@ export HOLD_SLACK_MARGIN = 5
 
 # global routing: slack and size once the flow's repair has run on the routed parasitics
 export POST_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/stage_report.tcl
+
+# final report and GDS. The macros are abstracts without layout, in the GDS as empty cells.
+export PRE_FINAL_REPORT_TCL = $(LIMAY_FLOW)/final_prepare.tcl
+export GDS_ALLOW_EMPTY = fake.*

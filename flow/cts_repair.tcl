@@ -73,6 +73,11 @@ set ::clock_tree_built 1
 source $::env(LIMAY_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# chains in falling order of clock arrival, before hold repair
+source $::env(LIMAY_FLOW)/scan_restitch.tcl
+scan_restitch::run 9
+estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_latency -scenes slow
 

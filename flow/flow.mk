@@ -13,9 +13,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base OR_SEED=$(FLOW_SEED)
 
 CHECK_FLOORPLAN = openroad -python -exit -no_splash scripts/check_floorplan.py \
-	--work $(FLOW_WORK) --config flow/config.mk --make-dont-use "$(DONT_USE_PLACE)"
+	--work $(FLOW_WORK) --config flow/config.mk --make-dont-use "$(DONT_USE_PLACE)" $(CHECK_FLOORPLAN_ARGS)
 
-.PHONY: synth floorplan place check-floorplan flow-force scan cts grt route
+.PHONY: synth floorplan place check-floorplan flow-force scan cts grt route final flow-all
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
@@ -45,9 +45,18 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 
 flow-force:
 
+# From the clock tree on, the hold buffers HB1xp67 to HB4xp67 are free: one gives the delay of
+# several BUFx2, which hold repair strung on the SRAM inputs and skewed links before. The other
+# *xp* cells stay barred, as the platform bars them.
+XP_CELLS := $(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_L$$/\1_ASAP7*/p' \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef | grep -v '^HB')
+DONT_USE_LATER = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
 # The later stages start from the previous stage's database as it stands and never rebuild it,
 # because every flow script is a prerequisite of the floorplan.
-LATER_STAGE = $(ORFS) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE_PLACE)"
+LATER_STAGE = $(ORFS) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE_LATER)"
+# detailed routing repeats exactly only at one thread count
+ROUTE_STAGE = $(ORFS) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE_LATER)"
 
 scan:
 	test -f $(FLOW_RESULTS)/3_place.odb
@@ -64,4 +73,18 @@ grt:
 
 route:
 	test -f $(FLOW_RESULTS)/5_1_grt.odb
-	$(LATER_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# fill, final netlist and DEF, extraction and GDS
+final:
+	test -f $(FLOW_RESULTS)/5_route.odb
+	$(ROUTE_STAGE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# the whole flow, each stage from the one before
+flow-all:
+	$(MAKE) place
+	$(MAKE) scan
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) final

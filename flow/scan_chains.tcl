@@ -62,25 +62,8 @@ proc strip_order {registers} {
   return $order
 }
 
-# A synchronizer's first stage must not end a chain, where scan_out would sample it. It moves one
-# place up the chain instead.
-set first_stages [lmap inst [$block getInsts] {
-  expr {[string match {*.first_stage$_*} [$inst getName]] ? $inst : [continue]}
-}]
-if {![llength $first_stages]} {
-  utl::error FLW 942 "no synchronizer first stage found by name"
-}
-proc keep_off_end {chain first_stages} {
-  set last [expr {[llength $chain] - 1}]
-  while {$last > 0 && [lindex $chain $last] in $first_stages} {
-    set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-    incr last -1
-  }
-  if {[lindex $chain end] in $first_stages} {
-    utl::error FLW 943 "every register of a chain is a synchronizer first stage"
-  }
-  return $chain
-}
+source $::env(LIMAY_FLOW)/scan_lib.tcl
+set first_stages [scan_first_stages]
 
 # clk chains from strips of equal register count, west to east, and one ring_clk chain
 set clk_registers [lsort -integer -index 1 [lmap inst [clock_registers clk] {list $inst [lindex [center $inst] 0]}]]
@@ -91,9 +74,9 @@ for {set index 0} {$index < $clk_chains} {incr index} {
   set first [expr {$index * $total / $clk_chains}]
   set last [expr {($index + 1) * $total / $clk_chains - 1}]
   set strip [lmap entry [lrange $clk_registers $first $last] {lindex $entry 0}]
-  lappend chains [keep_off_end [strip_order $strip] $first_stages]
+  lappend chains [scan_keep_off_end [strip_order $strip] $first_stages]
 }
-lappend chains [keep_off_end [strip_order $ring_registers] $first_stages]
+lappend chains [scan_keep_off_end [strip_order $ring_registers] $first_stages]
 
 set register_count [expr {$total + [llength $ring_registers]}]
 set scan_flops [llength [lmap inst [$block getInsts] {

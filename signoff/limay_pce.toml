@@ -26,6 +26,57 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# Outputs that are constant by the interface: every burst starts on a 128-byte boundary, and
+# is of 16-byte beats (size 4), incrementing, 8 or 16 beats long (interface document, read
+# manager).
+[[allow]]
+what = "constant_output"
+names = ["mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]",
+         "mem_araddr[5]", "mem_araddr[6]", "mem_arlen[0]", "mem_arlen[1]", "mem_arlen[2]",
+         "mem_arlen[4]", "mem_arlen[5]", "mem_arlen[6]", "mem_arlen[7]", "mem_arsize", "mem_arburst"]
+reason = "bursts are 128-byte aligned, of 16-byte incrementing beats, 8 or 16 beats long"
+
+# Crossings between clk and ring_clk (specification, register ring and clock domains). The
+# exchanges are four-phase: a request and its acknowledge each cross through a two-flop
+# synchronizer, and the configuration image, the clear request and the status image are held
+# while the request that qualifies them is up.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_ack", "u_ring.stat_req", "u_tile_control.cfg_req", "u_tile_control.stat_ack"]
+reason = "request and acknowledge of the configuration and status exchanges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_image", "u_ring.stat_clear"]
+reason = "held by the ring from before cfg_req (stat_req) rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tile_control.stat_image"]
+reason = "held by tile control from before stat_ack rises until stat_req falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the ring reset synchronizer"
+
+# Scan is added by the flow: every flop is swapped for its scan twin and stitched into nine chains
+# after placement. scan_in and scan_out stand in the RTL, the outputs tied low there.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan twins and stitches the chains after placement"
+
 # scan shift budgets: the specification gives the test ports their own budget in shift mode, and
 # every other port carries the same 2 ns there, so that no path is left unconstrained
 [[timing.port]]
@@ -33,3 +84,19 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Bump landings, one per rail every 50 um in x and y, at the alignment under the bump array that
+# gives this outline the fewest feed points (4 by 3 per rail) and unfed strips of 49 um on the
+# west and south edges: nominal points at x = 49 + 50i, y = 49 + 50j, each on the nearest M9
+# strap of its rail (specification, section on power and IR drop).
+[power]
+sources.VDD = [
+  ["M9", 51.896, 49.0], ["M9", 95.096, 49.0], ["M9", 149.096, 49.0], ["M9", 203.096, 49.0],
+  ["M9", 51.896, 99.0], ["M9", 95.096, 99.0], ["M9", 149.096, 99.0], ["M9", 203.096, 99.0],
+  ["M9", 51.896, 149.0], ["M9", 95.096, 149.0], ["M9", 149.096, 149.0], ["M9", 203.096, 149.0],
+]
+sources.VSS = [
+  ["M9", 46.496, 49.0], ["M9", 100.496, 49.0], ["M9", 143.696, 49.0], ["M9", 197.696, 49.0],
+  ["M9", 46.496, 99.0], ["M9", 100.496, 99.0], ["M9", 143.696, 99.0], ["M9", 197.696, 99.0],
+  ["M9", 46.496, 149.0], ["M9", 100.496, 149.0], ["M9", 143.696, 149.0], ["M9", 197.696, 149.0],
+]
