@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 CHECK_FLOORPLAN = openroad -python -exit -no_splash scripts/check_floorplan.py \
 	--work $(FLOW_WORK) --config flow/config.mk --make-dont-use "$(DONT_USE_PLACE)" $(CHECK_FLOORPLAN_ARGS)
 
-.PHONY: synth floorplan place check-floorplan flow-force scan cts grt route final flow-all
+.PHONY: synth floorplan place check-floorplan flow-force scan cts grt route eco final flow-all
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
@@ -60,7 +60,7 @@ ROUTE_STAGE = $(ORFS) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE_LATER)"
 
 scan:
 	test -f $(FLOW_RESULTS)/3_place.odb
-	$(LATER_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/scan_chains.tcl RUN_LOG_NAME_STEM=3_7_scan
+	$(ORFS) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/scan_chains.tcl RUN_LOG_NAME_STEM=3_7_scan
 
 cts:
 	test -f $(FLOW_RESULTS)/3_scan.odb
@@ -75,6 +75,15 @@ route:
 	test -f $(FLOW_RESULTS)/5_1_grt.odb
 	$(ROUTE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# timing ECO on the routed database (flow/eco.tcl); ECO_SPEF_SLOW and ECO_SPEF_FAST may name the
+# sign-off's parasitics
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+eco:
+	test -f $(FLOW_RESULTS)/5_route.odb
+	$(ROUTE_STAGE) LIMAY_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) LIMAY_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # fill, final netlist and DEF, extraction and GDS
 final:
 	test -f $(FLOW_RESULTS)/5_route.odb
@@ -87,4 +96,5 @@ flow-all:
 	$(MAKE) cts
 	$(MAKE) grt
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) final

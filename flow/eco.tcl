@@ -1,0 +1,145 @@
+# Timing ECO on the routed database. Reads 5_route.odb with extracted parasitics for each corner
+# (the sign-off's, named by LIMAY_ECO_SPEF_SLOW and LIMAY_ECO_SPEF_FAST, else its own), repairs setup and hold with the
+# cells in place, legalizes only new and resized cells, and reroutes only the nets whose pins
+# were added, resized or moved. The routed database before the ECO is kept as 5_route_pre_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+source $::env(LIMAY_SDC)
+# as in the flow, the shift paths keep their hold repair
+unset_case_analysis [get_ports scan_en]
+
+# parasitics: the sign-off's files where given, else the flow's own extraction for both corners
+if {[info exists ::env(LIMAY_ECO_SPEF_SLOW)] && $::env(LIMAY_ECO_SPEF_SLOW) ne ""} {
+  foreach corner {slow fast} {
+    set name LIMAY_ECO_SPEF_[string toupper $corner]
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+      utl::error FLW 971 "$name must name the extracted parasitics of the $corner corner"
+    }
+    read_spef -corner $corner $::env($name)
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_route_eco_input.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_slack {} {
+  set slack {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      dict set slack $corner $delay [expr {[sta::worst_slack_scene $corner $delay] * 1e12}]
+    }
+  }
+  return $slack
+}
+
+set before [eco_slack]
+utl::info FLW 972 "before the ECO: $before"
+set worst [tcl::mathfunc::min {*}[concat {*}[dict values [dict map {corner delays} $before {dict values $delays}]]]]
+set setup_margin [expr {[info exists ::env(LIMAY_ECO_SETUP_MARGIN)] ? $::env(LIMAY_ECO_SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(LIMAY_ECO_HOLD_MARGIN)] ? $::env(LIMAY_ECO_HOLD_MARGIN) : 3}]
+
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
+if {$worst >= 0 && [llength [find_timing_paths -path_delay min_max -slack_max 0]] == 0} {
+  utl::info FLW 973 "no violation: the routed database is left as it is"
+  exit
+}
+
+set block [ord::get_db_block]
+remove_fillers
+
+# each cell's master and place, and each signal net's pins, before the repair
+set state {}
+foreach inst [$block getInsts] {
+  dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+
+# only new and resized cells move in legalization
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $state $name] || [lindex [dict get $state $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets of every cell that is new, resized or moved, and nets whose pins changed, lose their
+# wires and are routed again
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $state $name] && [dict get $state $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [net_pins $net])} {
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 974 "[llength $changed] cells added or resized, [dict size $rerouted] nets rerouted"
+global_route -end_incremental
+
+global_connect
+set_propagated_clock [all_clocks]
+# the router's settings of the flow's detailed routing step
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$route_args -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+utl::info FLW 975 "ECO written to 5_route.odb, the routed database before it is 5_route_pre_eco.odb"
