@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # The project's own sign-off scripts on the finished layout, then the full sign-off. An own script
 # that fails must stand in signoff/pending under its key (limay_pce:own:NAME); the sign-off
-# command judges its own rows. SIGNOFF_RECORD=1 renews runs/signoff.csv. Exits non-zero on an unlisted own failure or a failed sign-off.
+# command judges its own rows. SIGNOFF_WORK names the flow's folder under build/ (default flow),
+# SIGNOFF_OUT the sign-off's output folder. SIGNOFF_RECORD=1 renews runs/signoff.csv. Exits
+# non-zero on an unlisted own failure or a failed sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=${SIGNOFF_RESULTS:-build/flow/results/asap7/limay_pce/base}
+work=${SIGNOFF_WORK:-flow}
+results=build/$work/results/asap7/limay_pce/base
 out=${SIGNOFF_OUT:-build/signoff/full}
 cores=${SIGNOFF_CORES:-8}
 logs=build/signoff/own
@@ -35,7 +38,8 @@ own scan-flush scripts/scan_flush.sh "$results/6_final.v"
 own xprop scripts/xprop_reset.sh
 own vt-mix scripts/vt_mix.py "$results/6_final.v"
 own reserved-tracks openroad -python -exit -no_splash scripts/check_reserved_tracks.py "$results/6_final.odb"
-own floorplan make --no-print-directory check-floorplan CHECK_FLOORPLAN_ARGS="--odb $results/6_final.odb"
+own floorplan make --no-print-directory check-floorplan FLOW_WORK="$PWD/build/$work" \
+  CHECK_FLOORPLAN_ARGS="--odb $results/6_final.odb"
 own clock-report scripts/clock_report.py "$results/6_final.odb" --spef "$results/6_final.spef"
 
 unlisted=0
@@ -50,7 +54,7 @@ record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-signoff run signoff/limay_pce.toml -j "$cores" --out "$out" "${record[@]}"
+signoff run signoff/limay_pce.toml -D work="$work" -j "$cores" --out "$out" "${record[@]}"
 verdict=$?
 echo "own scripts: $(( 6 - ${#own_failed[@]} )) passed, ${#own_failed[@]} failed${own_failed[*]:+ (${own_failed[*]})}"
 exit $(( verdict != 0 || unlisted ))

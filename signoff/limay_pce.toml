@@ -1,10 +1,14 @@
 include = "signoff/limay_pce.limits.toml"
 design = "design.json"
 
+# the flow's work folder under build/ (make's FLOW_WORK); -D work=NAME judges another copy
+[vars]
+work = "flow"
+
 [files]
-synth = "build/flow/results/asap7/limay_pce/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/limay_pce/base/6_final.odb"
-gds = "build/flow/results/asap7/limay_pce/base/6_final.gds"
+synth = "build/$work/results/asap7/limay_pce/base/1_2_yosys.v"
+odb = "build/$work/results/asap7/limay_pce/base/6_final.odb"
+gds = "build/$work/results/asap7/limay_pce/base/6_final.gds"
 
 [[mode]]
 name = "func"
