@@ -75,7 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LIMAY_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
 
-# global routing: slack and size once the flow's repair has run on the routed parasitics
+# global routing: capacity by layer, then slack and size once the flow's repair has run on the
+# routed parasitics
+export PRE_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/stage_report.tcl
 
 # final report and GDS. The macros are abstracts without layout, in the GDS as empty cells.

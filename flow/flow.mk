@@ -55,8 +55,8 @@ DONT_USE_LATER = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 # The later stages start from the previous stage's database as it stands and never rebuild it,
 # because every flow script is a prerequisite of the floorplan.
 LATER_STAGE = $(ORFS) NUM_CORES=6 DONT_USE_CELLS="$(DONT_USE_LATER)"
-# detailed routing repeats exactly only at one thread count
-ROUTE_STAGE = $(ORFS) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE_LATER)"
+# global and detailed routing repeat exactly only at one thread count
+ROUTE_STAGE = $(ORFS) NUM_CORES=14 DONT_USE_CELLS="$(DONT_USE_LATER)"
 
 scan:
 	test -f $(FLOW_RESULTS)/3_place.odb
@@ -69,7 +69,7 @@ cts:
 
 grt:
 	test -f $(FLOW_RESULTS)/4_cts.odb
-	$(LATER_STAGE) do-5_1_grt
+	$(ROUTE_STAGE) do-5_1_grt
 
 route:
 	test -f $(FLOW_RESULTS)/5_1_grt.odb

@@ -47,9 +47,21 @@ at both corners once a clock tree exists.
      - not routed
      - 81,824 cells
 
+   * - g2
+     - 8b00a29
+     - chains restitched by clock arrival, clock tree, global route
+     - -3.0
+     - -6.2
+     - +13.9 slow, -2.1 fast
+     - 0
+     - not routed
+     - 77,318 cells
+
 Records
 -------
 
 - Trial synthesis and column count (run s1).
 - First placement at 909 ps (run p1).
 - Scan chains, clock trees and global routing (run g1).
+- Restitched scan chains and hold buffers (run g2).
+- RTL freeze.

@@ -81,6 +81,10 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 | `make bench` | `signoff run signoff/limay_pce.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow into build/flow |
 | `make scan`, `make cts`, `make grt`, `make route` | the later stages, each from the previous stage's database |
+| `make eco`, `make final` | timing ECO on the routed database (flow/eco.tcl), then fill, final netlist, extraction and GDS |
+| `make flow-all` | every stage from synthesis to GDS |
+| `make signoff` | `make flow-all`, then `make signoff-checks` (outside CI) |
+| `make signoff-checks` | the own scripts on the final layout (scan flush, four-state reset, Vt mix, reserved tracks, floorplan, clock report), then `signoff run signoff/limay_pce.toml` |
 | `make scan-flush`, `make xprop` | scan flush through every chain, four-state reset check |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `python3 scripts/count_cells.py` | cells by unit against the plan's estimate |
