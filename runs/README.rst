@@ -56,6 +56,24 @@ at both corners once a clock tree exists.
      - 0
      - not routed
      - 77,318 cells
+   * - r2
+     - 8b00a29
+     - detailed route of g2, stopped in its second pass
+     - 
+     - 
+     - 
+     - 
+     - 22,893 after the first pass
+     - 
+   * - g3
+     - 9b5adbd
+     - global route with less room on M2 and M3
+     - -10.0
+     - -32.2
+     - +15.5 slow, +0.1 fast
+     - 0
+     - not routed
+     - 77,271 cells
 
 Records
 -------
@@ -64,4 +82,6 @@ Records
 - First placement at 909 ps (run p1).
 - Scan chains, clock trees and global routing (run g1).
 - Restitched scan chains and hold buffers (run g2).
+- Detailed routing of run g2, stopped (run r2).
+- Global routing with less room on M2 and M3 (run g3).
 - RTL freeze.

@@ -2,9 +2,13 @@ RTL freeze
 ==========
 
 The RTL is frozen as it stands at commit b372195: the files that ``design.json`` lists under
-``rtl/`` and the macro models under ``rtl/models/``. No RTL file has changed since that commit. The
-first full pass to GDS (runs g2 and r2) and its sign-off called for no RTL change: the timing misses
-that it found are met or mended in the layout, and the open items are listed in the README.
+``rtl/`` and the macro models under ``rtl/models/``. No RTL file has changed since that commit.
+The freeze is declared before the routed sign-off, which has not run yet (runs r2 and r3). The runs
+so far called for no RTL change: placement met timing with ideal clocks (run p1), the clock-tree
+and global-route runs are within 10 ps of setup on one cache path and within 3 ps of hold (runs
+g1 to g3), and on run g2's globally routed netlist the sign-off command's equivalence, RTL
+comparison, structure, crossing and gate-simulation checks passed (run g2). If the routed sign-off
+calls for an RTL change, its commit names that report.
 
 From here on, a change to the RTL needs a reason from a report, a review or a failing test, named
 in its commit message.
@@ -29,9 +33,9 @@ The outline was set from the trial synthesis (run s1) and has been used unchange
    * - starting utilization
      - 46.02% (synthesized cells and macros, 16,902.8 um2, over the core)
      - run p1
-   * - utilization of the routed block
-     - see run r2
-     - run r2
+   * - utilization after global routing
+     - 52% (design area 18,954 um2 over the core, from the flow's report_design_area)
+     - run g2
 
 Coverage
 --------

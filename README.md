@@ -8,28 +8,32 @@ scatter-accumulate unit sums the products into saturating INT32 rows that leave 
 It is hardened as one flat ASAP7 block, `limay_pce`, with nine SRAM macros, for a core clock of
 1.1 GHz at the slow corner. The chip carries sixteen of them.
 
-![placed limay_pce](runs/place_r1.png)
+![limay_pce after the clock tree and global routing](runs/grt_g3.png)
 
-The picture is the placed block of run p1 (die 212.5 x 177.1 um): coordinate banks and feature
-macros on the west, the merge region in the north of the centre under a density cap, the weight
-bank in the north-east and the four partial-sum register files in a column on the east edge.
+The picture is the block of run g3 after the clock tree, hold repair and global routing (die
+212.5 x 177.1 um; cells grey, routing not drawn): coordinate banks and feature macros on the west,
+the merge region in the north of the centre under a density cap, the weight bank in the north-east
+and the four partial-sum register files in a column on the east edge. The placed picture of run p1
+is runs/place_r1.png.
 
 ## Targets
 
 Figures come from commit aa544ff (runs s1 and p1 of the run table under runs/, and the sign-off
-command's bench, mutant, coverage and gate simulation runs) and from commit e7543a1 (run g1: scan
-chains, clock trees, global routing). The design is not signed off: it has been routed globally, not
-in detail.
+command's bench, mutant, coverage and gate simulation runs), from commit e7543a1 (run g1), from
+commit 8b00a29 (run g2: scan chains restitched by clock arrival, clock trees, global route, and the
+sign-off command's logic and gate-simulation checks on that netlist) and from commit 9b5adbd
+(run g3: global route with less room on M2 and M3). The design is not signed off: it has been
+routed globally, not in detail, and no GDS exists yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | placed WNS +25.8 ps, TNS 0 (ideal clocks); global route WNS +1.1 ps, TNS 0 (flow timing) | p1, g1 |
-| hold, FF | slack >= 0 | +2.1 ps at global route (flow timing) | g1 |
-| routing | no overflow on M1 to M7 | global route overflow 0 | g1 |
-| port register arrival | within 30 ps of the mean on each edge | west +39 / -22 ps (miss), east +11 / -26, south +3 / -3 | g1 |
-| clk insertion | about 300 ps | 466 ps mean, skew 144 ps | g1 |
-| scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains, flush passes on all | g1 |
-| size | about 50,000 placed cells | 72,312 synthesized, 85,198 placed, 81,824 after global route | s1, p1, g1 |
+| core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | placed WNS +25.8 ps (ideal clocks); global route WNS -10.0 ps, TNS -32.2 ps on four cache read-tag bits (flow timing) | p1, g3 |
+| hold, FF | slack >= 0 | +0.1 ps at global route (flow timing) | g3 |
+| routing | no overflow on M1 to M7, a clean detailed route | global route overflow 0; detailed route not finished (first pass of g2: 22,893 violations in 2 h) | g3, r2 |
+| port register arrival | within 30 ps of the mean on each edge | west +39 / -22 ps (miss), east +11 / -26, south +3 / -3, placement parasitics | g2 |
+| clk insertion | about 300 ps | 466 ps mean, skew 144 ps, placement parasitics | g2 |
+| scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains, restitched by clock arrival; flush passes on all | g2 |
+| size | about 50,000 placed cells | 72,312 synthesized, 85,198 placed, 77,271 after global route | s1, p1, g3 |
 | macros | nine | nine | p1 |
 | starting utilization | 46% | 46.02% | p1 |
 | aspect ratio | width 1.2 x height | 1.2000 | p1 |
@@ -38,10 +42,11 @@ in detail.
 | cache hit, head to array | at most 5 cycles | 4 | compute unit bench |
 | SLVT share | at most 25% | 1 cell of 85,198 | p1 |
 | reserved M7 tracks | no shape within spacing | 1,107 blockages of 0.032 um; routed check not run | p1 |
-| coverage | 90% lines and branches | 99.1% lines, 99.2% branches | signoff coverage |
+| coverage | 90% lines and branches | 99.1% lines, 99.2% branches | signoff coverage (in CI) |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants |
-| gate simulation | every run on the synthesized and final netlists | all runs pass on the synthesized netlist; final netlist not built | signoff gatesim |
-| static IR drop | at most 3% per rail | not run | |
+| gate simulation | every run on the synthesized and final netlists | 22 of 22 items on the synthesized and the globally routed netlists | signoff gatesim, g2 |
+| equivalence, crossings, structure | pass | equiv 6/6, rtl 6/6, crossings 7/7, structure 7/7 on the globally routed netlist | signoff, g2 |
+| static IR drop | at most 3% per rail at the 4 x 3 bump alignment | not run (bump sources set in signoff/limay_pce.toml) | |
 | timing, both modes, both corners | slack >= 0 with extracted parasitics | not run (no detailed route) | |
 | DRC, LVS, antennas | clean | not run (no detailed route) | |
 
@@ -49,17 +54,23 @@ in detail.
 
 Closed: the specification, the interface document, the integration notes and the review table;
 the reference model; the full RTL with its top-level bench, which passes all eleven runs; mutants
-and coverage;
-constraints for the func and shift modes; the flow through global and detailed placement at 909 ps
-with the floorplan, pins, reserved-track blockages and power grid; scan stitching, clock trees and
-global routing; the four-state reset check and the scan flush simulation.
+and coverage, with coverage in CI; constraints for the func and shift modes; the flow through
+global and detailed placement at 909 ps with the floorplan, pins, reserved-track blockages and
+power grid; scan stitching, restitching by clock arrival after the tree, clock trees and global
+routing; the four-state reset check and the scan flush simulation; the RTL freeze (runs/, RTL
+freeze), declared before the routed sign-off.
 
 Open:
-- The block is 70% over its planned cell count (run s1). The column count was kept at 4; the
-  reductions listed in run s1 are not done.
-- Detailed routing, GDS, the hand-off views and the full sign-off have not run. The west port
-  registers miss the 30 ps arrival spread, clk insertion is 466 ps against about 300, and hold
-  repair added about 7,000 buffers, mostly on scan shift paths (run g1).
+- Detailed routing has not finished. Run r2 (g2's global route) took 2 hours for its first pass
+  and left 22,893 violations, mostly on M2; run g3 moves wire to M4 to M6 and run r3 routes it in
+  detail. The final stage, the GDS, the scripted ECO (flow/eco.tcl, written, not yet run) and the
+  full sign-off in both modes with IR at the bump landings follow; `make signoff-checks` runs the
+  own scripts and the sign-off on the result. signoff/pending will list every miss once that run
+  exists.
+- The block is 55% over its planned cell count after global routing (run g3). The column count
+  was kept at 4; the reductions listed in run s1 are not done.
+- The west port registers miss the 30 ps arrival spread with placement parasitics (run g2), and clk
+  insertion is 466 ps against about 300.
 - With the sign-off command's second mutant draw (--seed 2), one mutant survives:
   u_cache.u_feat_even.ce stuck at 1. It only adds reads of the even feature macro whose data is
   never taken; that is argued from the RTL, not proved. The coverage misses are the default arms of
