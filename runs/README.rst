@@ -74,6 +74,15 @@ at both corners once a clock tree exists.
      - 0
      - not routed
      - 77,271 cells
+   * - r3
+     - 9b5adbd
+     - detailed route of g3, stopped in its second pass
+     - 
+     - 
+     - 
+     - 
+     - 18,949 after the first pass
+     - 
 
 Records
 -------
@@ -84,4 +93,5 @@ Records
 - Restitched scan chains and hold buffers (run g2).
 - Detailed routing of run g2, stopped (run r2).
 - Global routing with less room on M2 and M3 (run g3).
+- Detailed routing of run g3, stopped (run r3).
 - RTL freeze.

@@ -29,7 +29,7 @@ routed globally, not in detail, and no GDS exists yet.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | placed WNS +25.8 ps (ideal clocks); global route WNS -10.0 ps, TNS -32.2 ps on four cache read-tag bits (flow timing) | p1, g3 |
 | hold, FF | slack >= 0 | +0.1 ps at global route (flow timing) | g3 |
-| routing | no overflow on M1 to M7, a clean detailed route | global route overflow 0; detailed route not finished (first pass of g2: 22,893 violations in 2 h) | g3, r2 |
+| routing | no overflow on M1 to M7, a clean detailed route | global route overflow 0; detailed route not finished (first pass: 22,893 violations in 2 h for g2, 18,949 in 1 h 10 min on 14 threads for g3, two thirds on M2) | g3, r2, r3 |
 | port register arrival | within 30 ps of the mean on each edge | west +39 / -22 ps (miss), east +11 / -26, south +3 / -3, placement parasitics | g2 |
 | clk insertion | about 300 ps | 466 ps mean, skew 144 ps, placement parasitics | g2 |
 | scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains, restitched by clock arrival; flush passes on all | g2 |
@@ -61,12 +61,16 @@ routing; the four-state reset check and the scan flush simulation; the RTL freez
 freeze), declared before the routed sign-off.
 
 Open:
-- Detailed routing has not finished. Run r2 (g2's global route) took 2 hours for its first pass
-  and left 22,893 violations, mostly on M2; run g3 moves wire to M4 to M6 and run r3 routes it in
-  detail. The final stage, the GDS, the scripted ECO (flow/eco.tcl, written, not yet run) and the
-  full sign-off in both modes with IR at the bump landings follow; `make signoff-checks` runs the
-  own scripts and the sign-off on the result. signoff/pending will list every miss once that run
-  exists.
+- Detailed routing has not finished, so no GDS exists and the full sign-off has not run. Run r2
+  (g2's global route) took 2 hours for its first pass and left 22,893 violations, mostly on M2.
+  Run g3 moved wire from M2 and M3 to M4 to M6, and run r3 routed it: 1 h 10 min and 18,949
+  violations for the first pass, still two thirds on M2, from the short pin connections in the
+  densest bins (15 to 17 pins per um2 in the array and south of the merge region, against a
+  median of 7). Both runs were stopped in their second pass. Next: spread those bins (cell
+  padding or a regional density target) and route again; then the scripted ECO (flow/eco.tcl,
+  written, not yet run; the known setup miss is the map-queue-to-cache read-tag path, -10 ps at
+  global route, whose capture register is clocked 49 ps before its launch), the final stage, the
+  GDS and `make signoff-checks`, with every miss in signoff/pending.
 - The block is 55% over its planned cell count after global routing (run g3). The column count
   was kept at 4; the reductions listed in run s1 are not done.
 - The west port registers miss the 30 ps arrival spread with placement parasitics (run g2), and clk
