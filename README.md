@@ -50,6 +50,15 @@ routed globally, not in detail, and no GDS exists yet.
 | timing, both modes, both corners | slack >= 0 with extracted parasitics | not run (no detailed route) | |
 | DRC, LVS, antennas | clean | not run (no detailed route) | |
 
+## RTL freeze
+
+The RTL is frozen at commit b372195 (no RTL file has changed since), declared before the routed
+sign-off, with coverage at 99.1% of lines and 99.2% of branches. Its outline: die 212.544 x
+177.120 um (37,645.8 um2, aspect 1.2000), core 209.952 x 174.960 um (36,733.2 um2), 46.02%
+starting utilization (run p1) and 52% after the clock tree and global routing (run g3). A later
+RTL change names the report, review or failing test that calls for it. The record is in runs/
+(RTL freeze).
+
 ## Status
 
 Closed: the specification, the interface document, the integration notes and the review table;
