@@ -30,6 +30,33 @@ to 60% cell area, in the array (x 100 to 180 um, y 50 to 120 um) and in the mapp
 south of the merge region (x 70 to 100 um, y 30 to 40 um). The block as a whole is at 52% of the
 core, so the dense bins can be spread.
 
-Next: spread the dense bins before routing again, by cell padding in global and detailed
-placement or a lower density target in those regions, and judge the change by the first pass's
-violations on M2. Run g3's global routing assignment stays.
+A placement trial from run p1's floorplan, with one site of padding on each side of every cell in
+global and detailed placement (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1`` and
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1`` on make's command line, 14 threads, at this record's
+commit), measured on the placed databases in the same bins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed database
+     - densest bin, pins per um2
+     - its cell area
+     - median bin, pins per um2
+     - wire length estimate (HPWL)
+   * - run p1, no padding
+     - 16.8 (mapper, x 70 to 80 um, y 30 to 40 um)
+     - 50%
+     - 7.3
+     - 402 mm
+   * - trial, one site of padding
+     - 14.6 (the same bin)
+     - 45%
+     - 7.5
+     - 432 mm
+
+The padding lowers the densest bins by about 13% for 7.5% more estimated wire. Its timing after
+placement was not measured.
+
+Next: spread the dense bins before routing again (padding as in the trial, or a density target in
+those regions), carry the placement through scan, tree and global routing, and judge the change
+by the first pass's violations on M2. Run g3's global routing capacities stay.
