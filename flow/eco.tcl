@@ -1,8 +1,10 @@
-# Timing ECO on the routed database. Reads 5_route_pre_eco.odb with extracted parasitics for each
-# corner (the sign-off's, named by LIMAY_ECO_SPEF_SLOW and LIMAY_ECO_SPEF_FAST, else those of
-# flow/eco_extract.tcl), repairs setup and hold with the cells in place, legalizes only new and
-# resized cells, reroutes only the nets whose pins were added, resized or moved, and writes
-# 5_route.odb. Nothing here may extract parasitics, which drops the router's patches.
+# Timing ECO on the routed database. Reads 5_route_pre_eco.odb with the parasitics of
+# flow/eco_extract.tcl, those of the reserved-track coupling run (the couplings to a wire on every
+# reserved M7 track doubled for late and dropped for early analysis), repairs register clock pins
+# over the clock slew limit (flow/eco_clock.tcl), then slew, setup and hold with the cells in
+# place, legalizes only new, resized and moved cells, reroutes only the nets whose pins were
+# added, resized, moved or reconnected, and writes 5_route.odb. Nothing here may extract
+# parasitics, which drops the router's patches.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -12,22 +14,21 @@ source $::env(LIMAY_SDC)
 # as in the flow, the shift paths keep their hold repair
 unset_case_analysis [get_ports scan_en]
 
-# parasitics: the sign-off's files where given, else one extraction for both corners
-set spef_files {}
-foreach corner {slow fast} {
-  set name LIMAY_ECO_SPEF_[string toupper $corner]
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    dict set spef_files $corner $::env($name)
-  } else {
-    dict set spef_files $corner $::env(RESULTS_DIR)/5_route_eco.spef
+# the extracted parasitics of every net
+set ::spef_dir $::env(RESULTS_DIR)/5_route_eco
+foreach file {tracks_max.spef tracks_min.spef} {
+  if {![file exists $::spef_dir/$file]} {
+    utl::error FLW 971 "no extracted parasitics at $::spef_dir/$file: run flow/eco_extract.tcl first"
   }
 }
-dict for {corner file} $spef_files {
-  if {![file exists $file]} {
-    utl::error FLW 971 "no extracted parasitics for the $corner corner at $file"
+proc read_extracted {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner -max $::spef_dir/tracks_max.spef
+    read_spef -corner $corner -min $::spef_dir/tracks_min.spef
   }
-  read_spef -corner $corner $file
 }
+read_extracted
+source $::env(LIMAY_FLOW)/eco_clock.tcl
 
 proc eco_slack {} {
   set slack {}
@@ -47,7 +48,7 @@ set hold_margin [expr {[info exists ::env(LIMAY_ECO_HOLD_MARGIN)] ? $::env(LIMAY
 
 utl::info FLW 976 "[sta::max_slew_violation_count] pins over their slew limit"
 if {$worst >= 0 && [llength [find_timing_paths -path_delay min_max -slack_max 0]] == 0
-    && [sta::max_slew_violation_count] == 0} {
+    && [sta::max_slew_violation_count] == 0 && [dict size [eco_clock::over_limit]] == 0} {
   file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
   utl::info FLW 973 "no violation: the routed database is left as it is"
   exit
@@ -72,6 +73,16 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+eco_clock::run
+# Placement estimates, so that the repair estimates the nets that it makes or changes (without
+# them it gave its new nets no wire, EST-0027 on run r6); the extracted parasitics again for
+# every net; and estimates for the clock nets edited above. The clock edits come before the
+# first estimate, whose callbacks would otherwise stop the repair (EST-0104). Clock nets that
+# clock no register are routed on M5 and up, as in the tree's stage.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_extracted
+eco_clock::estimate
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
@@ -81,7 +92,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $state $name] || [lindex [dict get $state $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $state $name] || [lindex [dict get $state $name] 0] ne [[$inst getMaster] getName]
+      || $inst in $eco_clock::moved} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -82,17 +82,12 @@ route:
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb
 
 # Timing ECO on the routed database (flow/eco.tcl), from the route's own copy, so that it can be
-# run again. ECO_SPEF_SLOW and ECO_SPEF_FAST may name the sign-off's parasitics; otherwise they
-# are extracted in a session of their own.
-ECO_SPEF_SLOW ?=
-ECO_SPEF_FAST ?=
+# run again: parasitics with a wire on every reserved M7 track, extracted in a session of their
+# own (flow/eco_extract.tcl), then the repair and its routing.
 eco:
 	test -f $(FLOW_RESULTS)/5_route_pre_eco.odb
-	if [ -z "$(ECO_SPEF_SLOW)" ] || [ -z "$(ECO_SPEF_FAST)" ]; then \
-		$(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract; fi
-	$(ROUTE_STAGE) LIMAY_ECO_SPEF_SLOW=$(if $(ECO_SPEF_SLOW),$(abspath $(ECO_SPEF_SLOW))) \
-		LIMAY_ECO_SPEF_FAST=$(if $(ECO_SPEF_FAST),$(abspath $(ECO_SPEF_FAST))) \
-		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # fill, final netlist and DEF, extraction and GDS
 final:

@@ -49,22 +49,10 @@ extract_parasitics -ext_model_file $rules -coupling_threshold 0.0001
 write_spef $out/block.spef
 
 # a wire on every reserved track, each on a net of its own
+source [file join $scripts .. flow reserved_track_wires.tcl]
+set tracks [reserved_track_wires::add $block]
 set m7 [$tech findLayer M7]
 set die [$block getDieArea]
-set half [expr {[$m7 getWidth] / 2}]
-lassign [[$block findTrackGrid $m7] getGridPatternX 0] x count step
-set tracks 0
-for {} {$x + $half <= [$die xMax]} {incr x [expr {3 * $step}]} {
-  set encoder [odb::new_dbWireEncoder]
-  $encoder begin [odb::dbWire_create [odb::dbNet_create $block chip_track_$tracks]]
-  $encoder newPath $m7 ROUTED
-  # a path reaches half a width past its end points, so the wire spans exactly the die height
-  $encoder addPoint $x [expr {[$die yMin] + $half}]
-  $encoder addPoint $x [expr {[$die yMax] - $half}]
-  $encoder end
-  odb::delete_dbWireEncoder $encoder
-  incr tracks
-}
 
 # extraction with the track wires, which have no terminals
 suppress_message RCX 114
