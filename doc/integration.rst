@@ -94,7 +94,7 @@ against. scan_en and test_mode are held at 0 by case analysis in func mode, so t
 The supplies are pg_pin groups at the corner's voltage.
 
 .. list-table:: clk insertion and the slowest clock-to-output at the smallest load (1.44 fF),
-   run r6
+   run e2
    :header-rows: 1
 
    * - view
@@ -103,15 +103,15 @@ The supplies are pg_pin groups at the corner's voltage.
      - slowest clock-to-output
    * - SS
      - 0.63 V
-     - 219.8 / 345.8 ps
+     - 227.4 / 345.8 ps
      - 555.3 ps (mem_rready)
    * - TT
      - 0.70 V
-     - 170.5 / 270.0 ps
+     - 174.1 / 270.1 ps
      - 413.5 ps (mem_rready)
    * - FF
      - 0.77 V
-     - 142.4 / 228.5 ps
+     - 143.1 / 228.5 ps
      - 331.6 ps (mem_rready)
 
 Constraints
@@ -141,8 +141,9 @@ VDD and VSS as pg_pins, and every clock-to-output arc must be slower at SS than 
 at FF. A view that can't be read fails the check. Its passing and failing cases are in
 tests/cases/views/ (``make views-test``).
 
-On the routed blocks of runs r5 and r6 the check passed with all 1,107 reserved tracks open and 725
-signal pins in every view (472 on the west edge, 131 on the east edge and 122 on the south edge).
+On the routed blocks of runs r5, r6 and e2 the check passed with all 1,107 reserved tracks open
+and 725 signal pins in every view (472 on the west edge, 131 on the east edge and 122 on the south
+edge).
 ``make views`` took 3.5 and 4 minutes on run r5's block in two runs with four jobs.
 
 Outline and pins
@@ -178,7 +179,7 @@ clk runs at 1.1 GHz and ring_clk at 200 MHz, asynchronous to each other. In scan
 100 MHz. Port budgets count from the mean arrival of the block's clock at its port registers, so
 the top balances its own registers against that arrival, which the Liberty view carries.
 
-.. list-table:: mean clock arrival at the registers, sign-off of run r6
+.. list-table:: mean clock arrival at the registers, sign-off of run e2
    :header-rows: 1
 
    * - clock
@@ -186,17 +187,17 @@ the top balances its own registers against that arrival, which the Liberty view 
      - TT
      - FF
    * - clk
-     - 367.2 ps
-     - 269.3 ps
-     - 214.1 ps
+     - 367.1 ps
+     - 269.2 ps
+     - 214.0 ps
    * - ring_clk
      - 140.3 ps
      - 101.2 ps
      - 78.8 ps
 
-The clk skew over all registers is 109 ps at SS. The port registers sit within 24 ps of the mean
+The clk skew over all registers is 102 ps at SS. The port registers sit within 24 ps of the mean
 at SS (sign-off port skew), and the own clock report puts the west, east and south port registers
-within +20 / -15 ps of their edge's mean.
+within +21 / -15 ps of their edge's mean.
 
 rst_n also resets the three AXI partners of the block: the coordinate stream source, the NoC read
 port and the result sink. The block forces every valid and ready output low as soon as a reset is
@@ -221,7 +222,7 @@ which is 4 by 3 per rail for this outline, and with the widest unfed edge strips
 tile that gives it more bumps only lowers its drop. The macro power figures used are 2.5 mW per
 64 x 256 macro, 1.5 mW per 256 x 64 and 1.2 mW per 128 x 64.
 
-In run r6 the sign-off read 2.97% (20.8 mV) on VDD and 2.18% (15.3 mV) on VSS at 88.3 mW, of which
+In run e2 the sign-off read 2.97% (20.8 mV) on VDD and 2.18% (15.3 mV) on VSS at 88.3 mW, of which
 55.1 mW are the macros (their Liberty power with the figures above added). At that power the block
 uses almost all of its share on VDD. The grid's M8 and M9 straps are 2 um wide every 6 um per
 rail, and the bump points were placed on the nearest strap of their rail.
@@ -240,12 +241,18 @@ registers delivers its input inverted n times; the scan flush simulation uses th
 delivered. Each chain begins and ends on a register clocked near the mean arrival of its clock, so
 that scan_in and scan_out keep the functional port budgets.
 
-Not signed off
-==============
+What the sign-off leaves to the top
+===================================
 
-Run r6 misses three items, each listed with its figure in the README: hold by 0.5 ps at FF at one
-scan link, clock slew at 12 register clock pins (80.8 ps at TT against 60 ps), and hold in the
-reserved-track coupling run (-10.5 ps at SS, -10.9 ps at FF), where the top's switching wires on
-the reserved tracks slow the capture clock of scan links between gated and ungated clock branches.
-Until that is closed, the top's buses switching on the reserved tracks can break hold inside the
-block on those links.
+Run e2 is signed off (SIGNOFF PASS, every own script passing). The thinnest margins, which the
+top should know:
+
+- Hold in the reserved-track coupling run, with a switching wire on every reserved M7 track, is
+  +0.13 ps at FF and +10.7 ps at SS in func mode (block alone +3.7 and +24.0 ps); setup +3.8 ps
+  at SS. The block's ECO repairs hold against those coupled parasitics, so the top's buses on
+  the reserved tracks are allowed for, with nothing to spare at FF.
+- Hold of the block alone is +3.6 ps at FF (a scan link) and +19.4 ps at SS. That leaves little
+  for any difference between the block's own timing and the top's, so the top should time the
+  block flat, or with its SPEF, before tape-out.
+- Release 1.0 is not declared: no sign-off has yet come from one run of ``make signoff`` in a
+  clean clone (README, Status).

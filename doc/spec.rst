@@ -696,20 +696,23 @@ the integration notes state this assumption.
 Clock tree and Vt
 =================
 
-The clk tree is built from the south-edge port with wires on M5 and above. The registers on port
-paths on all three edges stay within 30 ps of the mean arrival, so that the port budgets hold at
-each edge.
+The clk tree is built from the south-edge port with wires on M5 and above between its buffers;
+a net that clocks a register is routed like a signal, on M2 to M4, by the global router's rule.
+A leaf buffer therefore sits beside its registers, and no register hangs on a net between
+buffers: the ECO on the routed block mends both where a clock pin exceeds 62 ps at SS. The
+registers on port paths on all three edges stay within 30 ps of the mean arrival, so that the
+port budgets hold at each edge.
 
 The insertion delay follows from the tree's depth. The 13,081 clk registers sit seven or eight
 BUFx12 levels below the port, and a gated branch replaces the lowest levels by its clock gate and
 three levels of its own, with delay buffers to balance it. At SS a level costs 30 to 40 ps of
 buffer delay and M5 wire, and the port's own wire to the first buffer about 60 ps, so the mean
 arrival comes to about 270 to 380 ps. The first plan's 300 ps assumed fewer levels and a short
-port wire. Run r6 measures 367 ps at SS in the sign-off, with a skew of 109 ps. The port's wire
-(20 fF, 130 ps of slew at SS) is where delay could be taken out first, with the root buffer
-beside the port. The top balances against the arrival that the Liberty views carry. The SRAM clock pins are connected to the
-register tree after it is built, so that the macros are not clocked early. ring_clk has a small
-tree of its own.
+port wire. Run e2, the signed-off layout, measures 367 ps at SS in the sign-off, with a skew of
+102 ps. The port's wire (20 fF, 130 ps of slew at SS) is where delay could be taken out first,
+with the root buffer beside the port. The top balances against the arrival that the Liberty views
+carry. The SRAM clock pins are connected to the register tree after it is built, so that the
+macros are not clocked early. ring_clk has a small tree of its own.
 
 LVT is the base threshold for flops, clock cells and logic. SLVT is used only by timing repair and
 stays at or below 25% of the cells. RVT is allowed for leakage recovery. A project script counts

@@ -155,6 +155,15 @@ at both corners once a clock tree exists.
      - 0
      - 0 router markers; DRC clean
      - 79,209 cells, 52.2%
+   * - e2
+     - fc389d1
+     - ECO on r6's routed database against the coupling parasitics, clock slew repair, fill, GDS, full sign-off
+     - +15.0 (sign-off)
+     - 0
+     - +3.6 FF, +19.4 SS (sign-off)
+     - 0
+     - 0 router markers; DRC clean
+     - 79,539 cells, 52.3%
 
 Records
 -------
@@ -172,4 +181,5 @@ Records
 - Power grid for the bump feed (run i1).
 - Detailed routing of run g4 and its sign-off (run r5).
 - Closure run from an empty build folder (runs p3, g5, r6 and e1).
+- Timing ECO against the coupling parasitics, with clock slew repair (run e2).
 - RTL freeze.

@@ -8,54 +8,54 @@ scatter-accumulate unit sums the products into saturating INT32 rows that leave 
 It is hardened as one flat ASAP7 block, `limay_pce`, with nine SRAM macros, for a core clock of
 1.1 GHz at the slow corner. The chip carries sixteen of them.
 
-![limay_pce after detailed routing](runs/route_r6.png)
+![limay_pce after detailed routing](runs/route_e2.png)
 
-The picture is the routed block of run r6 (die 212.5 x 177.1 um; signal wires drawn, the grid left
+The picture is the signed-off block of run e2 (die 212.5 x 177.1 um; signal wires drawn, the grid left
 out): coordinate banks and feature macros on the west, the merge region in the north of the
 centre under a density cap, the weight bank in the north-east and the four partial-sum register
 files in a column on the east edge. Earlier pictures are under runs/.
 
 ## Targets
 
-Figures come from run r6, the closure run from an empty build folder: placement at commit
-3f79185, scan, clock trees and global routing at f6da3ad, detailed routing at 36c30c0, and fill,
-GDS, the own scripts and the sign-off command in full at a1d2c78, and the recorded sign-off at
-b3370a7 (SIGNOFF OPEN, 26 checks passed; runs/, closure run; its figures are in
-runs/signoff.csv). The trial synthesis (run s1) is at aa544ff. The design
-is not signed off: run r6 misses hold by 0.5 ps at one scan link at FF, clock slew at 12 register
-clock pins, and the reserved-track coupling run's hold. Its timing ECO was stopped before its
-routing finished, so the signed-off layout is the routed database before the ECO.
+Figures come from run e2, the signed-off layout: run r6's closure run from an empty build folder
+(placement at commit 3f79185, scan, clock trees and global routing at f6da3ad, detailed routing at
+36c30c0), then the timing ECO, fill, GDS, the own scripts and the sign-off command in full at
+fc389d1. With its pending rows then empty, the sign-off was run again with --record: SIGNOFF PASS,
+28 checks passed, figures in runs/signoff.csv, committed with the emptied signoff/pending (runs/,
+run e2). The trial synthesis (run s1) is at aa544ff. Release 1.0 is not declared: a clean clone
+has reproduced run r6 bit for bit up to global routing, but its route, ECO and sign-off have not
+been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | setup slack +14.9 ps (func SS), met at every corner in both modes | r6 |
-| hold | slack >= 0 in every mode and corner | -0.5 ps at FF at one scan link, func and shift (miss); +10.1 ps at SS, +6.8 ps at TT | r6 |
-| routing | no overflow on M1 to M7, a clean detailed route | global route overflow 0; detailed route clean after 5 iterations in 2 h 43 min on 14 threads, 597.8 mm | r6 |
-| port register arrival | within 30 ps of the mean on each edge | own clock report west +20.2 / -12.2, east +14.2 / -14.8, south +4.7 / -4.3 ps; sign-off port skew 24.1 ps (limit 45.5) | r6 |
-| clock slew | at most 60 ps | 80.8 ps at 12 of 13,623 register clock pins at TT, on one leaf (miss); run r5 108.7 ps at 23 | r6 |
-| clk insertion | about 300 ps, derived in the specification (Clock tree and Vt) | 367 ps at SS (sign-off), 393 ps mean in the own clock report, skew 109 ps | r6 |
-| scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains, ends within 1 ps of the mean arrival in the tree's estimate; flush passes on all in the final netlist | r6 |
-| size | about 50,000 placed cells; plan corrected by group to 68,319 (specification, Planned size) | 72,312 synthesized, 85,347 placed, 79,209 routed | s1, r6 |
+| core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | setup slack +15.0 ps (func SS), met at every corner in both modes | e2 |
+| hold | slack >= 0 in every mode and corner | +3.6 ps at FF (a scan link), +19.4 ps at SS, +13.8 ps at TT, in func and shift | e2 |
+| routing | no overflow on M1 to M7, a clean detailed route | global route overflow 0; detailed route clean after 5 iterations (r6, 2 h 43 min on 14 threads, shared); the ECO's 630 nets clean after 4 iterations (2 h 1 min); 598.8 mm | r6, e2 |
+| port register arrival | within 30 ps of the mean on each edge | own clock report west +20.3 / -12.3, east +7.9 / -14.3, south +4.7 / -4.4 ps; sign-off port skew 24.1 ps (limit 45.5) | e2 |
+| clock slew | at most 60 ps | 41.4 ps worst of 13,623 register clock pins at TT; run r6 80.8 ps at 12 | e2 |
+| clk insertion | about 300 ps, derived in the specification (Clock tree and Vt) | 367 ps at SS (sign-off), 392 ps mean in the own clock report, skew 102 ps | e2 |
+| scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains, ends within 1 ps of the mean arrival in the tree's estimate; flush passes on all in the final netlist | e2 |
+| size | about 50,000 placed cells; plan corrected by group to 68,319 (specification, Planned size) | 72,312 synthesized, 85,347 placed, 79,539 routed | s1, r6, e2 |
 | macros | nine | nine | p1 |
-| starting utilization | 46% | 46.02% (52.2% routed) | p1, r6 |
-| die outline | 212.544 x 177.120 um, frozen | 212.544 x 177.120 um (37,645.8 um2) | r6 |
-| aspect ratio | width 1.2 x height | 1.2000 | r6 |
+| starting utilization | 46% | 46.02% (52.3% routed) | p1, e2 |
+| die outline | 212.544 x 177.120 um, frozen | 212.544 x 177.120 um (37,645.8 um2) | e2 |
+| aspect ratio | width 1.2 x height | 1.2000 | e2 |
 | mapping of a full tile | at most 2,700 cycles | 2,362 (FIGURE map_cycles) | bench, test=workload |
 | entry rate | map_entries / issue_cycles = 1 | 15,271 / 15,271 = 1.0 | bench, test=workload |
 | cache hit, head to array | at most 5 cycles | 4 | compute unit bench |
-| SLVT share | at most 25% | 798 of 79,209 cells (1.0%) | r6 |
-| reserved M7 tracks | no shape within spacing | none (own check passes on the routed block) | r6 |
-| reserved-track coupling | setup and hold met with switching wires on every reserved track | func setup +3.7 ps at SS (+13.4 without the tracks); hold -10.5 ps at SS, -10.9 ps at FF (+10.6 and -0.3 without) (miss) | r6 |
-| coverage | 90% lines and branches | 99.1% lines, 99.2% branches | signoff coverage (in CI), r6 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, r6 |
-| gate simulation | every run on the synthesized and final netlists | 22 of 22 | signoff gatesim, r6 |
-| equivalence, crossings, structure | pass | equiv 6/6, rtl 6/6, crossings 7/7, structure 7/7 | r6 |
-| power | workload at 909 ps | 88.3 mW (55.1 mW macros) | r6 |
-| static IR drop | at most 3% per rail at the 4 x 3 bump alignment | VDD 2.97% (20.8 mV), VSS 2.18% (15.3 mV) | r6 |
-| DRC | no class of error beyond a stock block's | none | r6 |
-| LVS | clean | clean | r6 |
-| slew | Liberty's 320 ps | no pin over | r6 |
-| hand-off views | GDS, LEF abstract, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | built by make views, views check passes | r6 |
+| SLVT share | at most 25% | 798 of 79,530 standard cells (1.0%) | e2 |
+| reserved M7 tracks | no shape within spacing | none (own check passes on the signed-off block) | e2 |
+| reserved-track coupling | setup and hold met with switching wires on every reserved track | func setup +3.8 ps at SS (+13.7 without the tracks); hold +10.7 ps at SS, +0.1 ps at FF (+24.0 and +3.7 without) | e2 |
+| coverage | 90% lines and branches | 99.1% lines, 99.2% branches | signoff coverage (in CI), e2 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, e2 |
+| gate simulation | every run on the synthesized and final netlists | 22 of 22 | signoff gatesim, e2 |
+| equivalence, crossings, structure | pass | equiv 6/6, rtl 6/6, crossings 7/7, structure 7/7 | e2 |
+| power | workload at 909 ps | 88.3 mW (55.1 mW macros) | e2 |
+| static IR drop | at most 3% per rail at the 4 x 3 bump alignment | VDD 2.97% (20.8 mV), VSS 2.18% (15.3 mV) | e2 |
+| DRC | no class of error beyond a stock block's | none | e2 |
+| LVS | clean | clean | e2 |
+| slew | Liberty's 320 ps | no pin over (worst 281 ps at SS) | e2 |
+| hand-off views | GDS, LEF abstract, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | built by make views, views check passes | e2 |
 
 ## RTL freeze
 
@@ -68,30 +68,32 @@ RTL change names the report, review or failing test that calls for it. The recor
 
 ## Status
 
+The block is signed off: run e2 gives SIGNOFF PASS with an empty signoff/pending and every own
+script passing (scan flush, four-state reset, Vt mix, reserved tracks, floorplan targets, clock
+report, reserved-track coupling, views), at the frozen outline.
+
 Closed: the specification, the interface document, the integration notes and the review table;
 the reference model; the full RTL with its top-level bench, which passes all eleven runs; mutants
 and coverage, with coverage in CI; constraints for the func and shift modes; the flow from
 synthesis to GDS with the floorplan, pins, reserved-track blockages, power grid, scan stitching and
-restitching, clock trees with split leaves, global and detailed routing, fill and GDS; the own
-scripts; the RTL freeze (runs/, RTL freeze); the hand-off views and their check (`make views`).
-Closed in run r6 against run r5: signal slew, port skew, IR drop on both rails, DRC, the scan
-inputs' hold, and the cause of the ECO's routing fault.
+restitching, clock trees with split leaves, global and detailed routing, the timing ECO, fill and
+GDS; the own scripts; the RTL freeze (runs/, RTL freeze); the hand-off views and their check
+(`make views`). Closed in run r6 against run r5: signal slew, port skew, IR drop on both rails,
+DRC, the scan inputs' hold, and the cause of the ECO's routing fault. Closed in run e2: hold at
+every corner, clock slew, and the reserved-track coupling run's hold, by the ECO (runs/, run e2).
 
-Open (each sign-off miss stands in signoff/pending with its figure):
-- Hold misses by 0.5 ps at FF at one scan link (run r6). The flow's own extraction shows it
-  too, and the ECO's 55 hold buffers repair it, but the ECO's detailed routing was stopped at 60%
-  of its first iteration, when the sign-off of the routed database ran beside it and memory ran
-  short. Run r5's ECO fault is explained: its session extracted parasitics, which drops the
-  router's patches from the database, so every routed net came back without them (runs/, closure
-  run). The ECO now extracts in a session of its own, and its first iteration counted 97 to 138
-  markers up to 60% against run r5's 789,001 at 30%. Its route on the full block needs about 35
-  GB at 14 threads and has not finished once.
-- Clock slew is 80.8 ps at 12 register clock pins at TT, all on one 12-register leaf of the
-  cache's line 29 tag gate near the west edge, which the placement estimate put at 45 ps or less.
-  The leaf split took run r5's 23 pins at up to 108.7 ps away.
-- The reserved-track coupling run misses hold by 10.5 ps at SS and 10.9 ps at FF on scan links
-  from a gated to an ungated clock branch: the capture clock's wires couple to the track wires
-  and arrive later. The block alone holds +10.6 ps at SS.
+Open:
+- Release 1.0 is not declared. A clone of fc389d1 with an empty build folder reproduced run r6's
+  placed, stitched, clocked and globally routed databases bit for bit, but its detailed route,
+  ECO, final stage and sign-off (`make signoff`, about 5 h 40 min on this machine) have not run,
+  so no sign-off comes from one clean run at one commit yet.
+- The coupling run's fast hold passes by 0.13 ps, the block's thinnest margin; the block alone
+  holds +3.6 ps at FF.
+- The clock tree's two faults that the ECO mends (leaf buffers of small gated trees at the tree's
+  taps, 25 um from their registers; single registers hung on tap nets, which the global router
+  then routes as leaves on M2 and M3) are mended on the routed database, not in the tree's stage.
+- The ECO's detailed routing takes about 2 h for 630 nets, because the router works over the whole
+  die in its first two iterations, and needs 36 GB at 14 threads.
 - Detailed routing takes 2 h 43 min on 14 threads when the machine is shared (2 h 7 min alone,
   run r5), with a peak of 33.4 GB.
 - Power is 88.3 mW at the workload, against the specification's estimate of 55 mW. The sign-off
@@ -99,13 +101,11 @@ Open (each sign-off miss stands in signoff/pending with its figure):
   figure (the locked macro_mw) on top, 55.1 mW for the nine macros against the 15.3 mW that the
   requirements give them. The IR drop is judged at that power, and VDD passes with 0.03 points
   to spare.
-- The block is 58% over the requirements' cell count (79,209 routed cells against about 50,000);
+- The block is 59% over the requirements' cell count (79,539 routed cells against about 50,000);
   the plan is corrected by group to the trial synthesis (specification, Planned size). Area
   recovery in mapping and control is not done.
 - clk insertion is 367 ps at SS against the specification's aim of about 300 ps, as derived in
   the specification (Clock tree and Vt).
-- Release 1.0 is not declared: the views are built from run r6, but a fresh-clone `make signoff`
-  has not been run, and the block is not signed off.
 - With the sign-off command's second mutant draw (--seed 2), one mutant survives:
   u_cache.u_feat_even.ce stuck at 1 (29 of 30 caught and 20 of 20 in control, one proved
   equivalent in each draw). No port shows it, and the sign-off command fails a bench that reaches
@@ -132,7 +132,7 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 | `make bench` | `signoff run signoff/limay_pce.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow into build/flow |
 | `make scan`, `make cts`, `make grt`, `make route` | the later stages, each from the previous stage's database |
-| `make eco`, `make final` | timing ECO on the routed database (flow/eco_extract.tcl, flow/eco.tcl), then fill, final netlist, extraction and GDS |
+| `make eco`, `make final` | timing ECO on the routed database against the reserved-track coupling parasitics, with clock slew repair (flow/eco_extract.tcl, flow/eco.tcl, flow/eco_clock.tcl), then fill, final netlist, extraction and GDS |
 | `make views` | hand-off views into build/views and their check (integration notes, Views) |
 | `make flow-all` | every stage from synthesis to GDS, the ECO included |
 | `make signoff` | `make flow-all`, then `make signoff-checks` (outside CI) |
