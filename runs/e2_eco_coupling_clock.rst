@@ -155,6 +155,15 @@ route beside it for its first 22 min)::
 The coupling run's fast hold passes by 0.13 ps: the ECO's estimate had +4.5 ps after repair,
 and routing its 630 nets took the rest. It is the block's thinnest margin.
 
+The release bars were then tried on the same database (``signoff run signoff/limay_pce.toml -D
+work=flow -j 11 --release`` at 81afe1d, 21 min, beside the CI trial below)::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS limay_pce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A trial of CI on a clean clone of 81afe1d with an empty HOME (``.ci/run``) passed: ci: 10 passed,
+0 failed, in 25 min 55 s.
+
 Reproduction from a clean clone
 -------------------------------
 

@@ -22,9 +22,9 @@ Figures come from run e2, the signed-off layout: run r6's closure run from an em
 36c30c0), then the timing ECO, fill, GDS, the own scripts and the sign-off command in full at
 fc389d1. With its pending rows then empty, the sign-off was run again with --record: SIGNOFF PASS,
 28 checks passed, figures in runs/signoff.csv, committed with the emptied signoff/pending (runs/,
-run e2). The trial synthesis (run s1) is at aa544ff. Release 1.0 is not declared: a clean clone
-has reproduced run r6 bit for bit up to global routing, but its route, ECO and sign-off have not
-been run.
+run e2); the release bars (--release) pass on the same database too. The trial synthesis (run
+s1) is at aa544ff. Release 1.0 is not declared: a clean clone has reproduced run r6 bit for bit up
+to global routing, but its route, ECO and sign-off have not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
