@@ -253,6 +253,9 @@ top should know:
   the reserved tracks are allowed for, with nothing to spare at FF.
 - Hold of the block alone is +3.6 ps at FF (a scan link) and +19.4 ps at SS. That leaves little
   for any difference between the block's own timing and the top's, so the top should time the
-  block flat, or with its SPEF, before tape-out.
+  block flat, or with its SPEF, before tape-out. The sign-off command's notes on closing (asap7,
+  at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing than
+  alone; if that holds here, the FF margin is used up in flat timing. No flat timing of this
+  block inside a top has been run.
 - Release 1.0 is not declared: no sign-off has yet come from one run of ``make signoff`` in a
   clean clone (README, Status).

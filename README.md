@@ -88,7 +88,9 @@ Open:
   ECO, final stage and sign-off (`make signoff`, about 5 h 40 min on this machine) have not run,
   so no sign-off comes from one clean run at one commit yet.
 - The coupling run's fast hold passes by 0.13 ps, the block's thinnest margin; the block alone
-  holds +3.6 ps at FF.
+  holds +3.6 ps at FF. The sign-off command's notes on closing (asap7, at 20,000 cells and more)
+  report hold inside a block 4 to 6 ps worse in flat timing than alone, which is more than this
+  margin; the block has not been timed flat inside a top.
 - The clock tree's two faults that the ECO mends (leaf buffers of small gated trees at the tree's
   taps, 25 um from their registers; single registers hung on tap nets, which the global router
   then routes as leaves on M2 and M3) are mended on the routed database, not in the tree's stage.
