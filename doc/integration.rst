@@ -7,6 +7,10 @@ what the top must provide and what it can rely on. The ports, the register map a
 are specified in the Limay-PCE interface document, and the block itself in the Limay-PCE
 specification.
 
+They describe release 1.0, commit 31f442f. Its figures come from run e2; the release run v1, one
+``make signoff`` from an empty build folder at that commit, rebuilt run e2's layout bit for bit and
+signed it off again.
+
 Views
 =====
 
@@ -244,8 +248,8 @@ that scan_in and scan_out keep the functional port budgets.
 What the sign-off leaves to the top
 ===================================
 
-Run e2 is signed off (SIGNOFF PASS, every own script passing). The thinnest margins, which the
-top should know:
+Release 1.0 is signed off (runs e2 and v1: SIGNOFF PASS, every own script passing). The thinnest
+margins, which the top should know:
 
 - Hold in the reserved-track coupling run, with a switching wire on every reserved M7 track, is
   +0.13 ps at FF and +10.7 ps at SS in func mode (block alone +3.7 and +24.0 ps); setup +3.8 ps
@@ -257,5 +261,3 @@ top should know:
   at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing than
   alone; if that holds here, the FF margin is used up in flat timing. No flat timing of this
   block inside a top has been run.
-- Release 1.0 is not declared: no sign-off has yet come from one run of ``make signoff`` in a
-  clean clone (README, Status).

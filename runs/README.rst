@@ -164,6 +164,22 @@ at both corners once a clock tree exists.
      - 0
      - 0 router markers; DRC clean
      - 79,539 cells, 52.3%
+   * - v1
+     - 31f442f
+     - make signoff in a fresh clone from an empty build folder, every stage to GDS with the ECO, own scripts, full sign-off; release 1.0
+     - +15.0 (sign-off)
+     - 0
+     - +3.6 FF, +19.4 SS (sign-off)
+     - 0
+     - 0 router markers; DRC clean
+     - 79,539 cells, 52.3%
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 31f442f. Its sign-off is run v1: ``make signoff`` in a fresh clone with an
+empty build folder, SIGNOFF PASS with every own script passing, in 5 h 42 min, and the release bars
+(--release) passing on the same database. Its databases equal those of run e2.
 
 Records
 -------
@@ -182,4 +198,5 @@ Records
 - Detailed routing of run g4 and its sign-off (run r5).
 - Closure run from an empty build folder (runs p3, g5, r6 and e1).
 - Timing ECO against the coupling parasitics, with clock slew repair (run e2).
+- Release run from a clean clone (run v1).
 - RTL freeze.

@@ -10,52 +10,52 @@ It is hardened as one flat ASAP7 block, `limay_pce`, with nine SRAM macros, for 
 
 ![limay_pce after detailed routing](runs/route_e2.png)
 
-The picture is the signed-off block of run e2 (die 212.5 x 177.1 um; signal wires drawn, the grid left
+The picture is the signed-off block of run e2, which run v1 rebuilt bit for bit (die 212.5 x 177.1 um; signal wires drawn, the grid left
 out): coordinate banks and feature macros on the west, the merge region in the north of the
 centre under a density cap, the weight bank in the north-east and the four partial-sum register
 files in a column on the east edge. Earlier pictures are under runs/.
 
 ## Targets
 
-Figures come from run e2, the signed-off layout: run r6's closure run from an empty build folder
-(placement at commit 3f79185, scan, clock trees and global routing at f6da3ad, detailed routing at
-36c30c0), then the timing ECO, fill, GDS, the own scripts and the sign-off command in full at
-fc389d1. With its pending rows then empty, the sign-off was run again with --record: SIGNOFF PASS,
-28 checks passed, figures in runs/signoff.csv, committed with the emptied signoff/pending (runs/,
-run e2); the release bars (--release) pass on the same database too. The trial synthesis (run
-s1) is at aa544ff. Release 1.0 is not declared: a clean clone has reproduced run r6 bit for bit up
-to global routing, but its route, ECO and sign-off have not been run.
+Figures come from run v1, the release run: `make signoff` at commit 31f442f in a fresh clone with an
+empty build folder, every stage from synthesis to GDS with the timing ECO, then the own scripts
+and the sign-off command in full, 5 h 42 min on this machine (runs/, run v1). It gives SIGNOFF
+PASS, 28 checks passed, with every own script passing; the release bars (--release) pass on its
+database too, 29 checks with the lock. Its databases equal those of run e2 (run r6's closure run
+from an empty build folder, then the ECO at fc389d1) bit for bit, and runs/signoff.csv, recorded
+on run e2, holds its figures. The trial synthesis (run s1) is at aa544ff. Release 1.0 is commit
+31f442f.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | setup slack +15.0 ps (func SS), met at every corner in both modes | e2 |
-| hold | slack >= 0 in every mode and corner | +3.6 ps at FF (a scan link), +19.4 ps at SS, +13.8 ps at TT, in func and shift | e2 |
-| routing | no overflow on M1 to M7, a clean detailed route | global route overflow 0; detailed route clean after 5 iterations (r6, 2 h 43 min on 14 threads, shared); the ECO's 630 nets clean after 4 iterations (2 h 1 min); 598.8 mm | r6, e2 |
-| port register arrival | within 30 ps of the mean on each edge | own clock report west +20.3 / -12.3, east +7.9 / -14.3, south +4.7 / -4.4 ps; sign-off port skew 24.1 ps (limit 45.5) | e2 |
-| clock slew | at most 60 ps | 41.4 ps worst of 13,623 register clock pins at TT; run r6 80.8 ps at 12 | e2 |
-| clk insertion | about 300 ps, derived in the specification (Clock tree and Vt) | 367 ps at SS (sign-off), 392 ps mean in the own clock report, skew 102 ps | e2 |
-| scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains, ends within 1 ps of the mean arrival in the tree's estimate; flush passes on all in the final netlist | e2 |
-| size | about 50,000 placed cells; plan corrected by group to 68,319 (specification, Planned size) | 72,312 synthesized, 85,347 placed, 79,539 routed | s1, r6, e2 |
+| core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | setup slack +15.0 ps (func SS), met at every corner in both modes | v1 |
+| hold | slack >= 0 in every mode and corner | +3.6 ps at FF (a scan link), +19.4 ps at SS, +13.8 ps at TT, in func and shift | v1 |
+| routing | no overflow on M1 to M7, a clean detailed route | global route overflow 0; detailed route clean after 5 iterations (2 h 22 min on 14 threads); the ECO's 630 nets clean after 4 iterations (1 h 48 min); 598.8 mm | v1 |
+| port register arrival | within 30 ps of the mean on each edge | own clock report west +20.3 / -12.3, east +7.9 / -14.3, south +4.7 / -4.4 ps; sign-off port skew 24.1 ps (limit 45.5) | v1 |
+| clock slew | at most 60 ps | 41.4 ps worst of 13,623 register clock pins at TT; run r6 80.8 ps at 12 | v1 |
+| clk insertion | about 300 ps, derived in the specification (Clock tree and Vt) | 367 ps at SS (sign-off), 392 ps mean in the own clock report, skew 102 ps | v1 |
+| scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains, ends within 1 ps of the mean arrival in the tree's estimate; flush passes on all in the final netlist | v1 |
+| size | about 50,000 placed cells; plan corrected by group to 68,319 (specification, Planned size) | 72,312 synthesized, 85,347 placed, 79,539 routed | s1, v1 |
 | macros | nine | nine | p1 |
-| starting utilization | 46% | 46.02% (52.3% routed) | p1, e2 |
-| die outline | 212.544 x 177.120 um, frozen | 212.544 x 177.120 um (37,645.8 um2) | e2 |
-| aspect ratio | width 1.2 x height | 1.2000 | e2 |
+| starting utilization | 46% | 46.02% (52.3% routed) | p1, v1 |
+| die outline | 212.544 x 177.120 um, frozen | 212.544 x 177.120 um (37,645.8 um2) | v1 |
+| aspect ratio | width 1.2 x height | 1.2000 | v1 |
 | mapping of a full tile | at most 2,700 cycles | 2,362 (FIGURE map_cycles) | bench, test=workload |
 | entry rate | map_entries / issue_cycles = 1 | 15,271 / 15,271 = 1.0 | bench, test=workload |
 | cache hit, head to array | at most 5 cycles | 4 | compute unit bench |
-| SLVT share | at most 25% | 798 of 79,530 standard cells (1.0%) | e2 |
-| reserved M7 tracks | no shape within spacing | none (own check passes on the signed-off block) | e2 |
-| reserved-track coupling | setup and hold met with switching wires on every reserved track | func setup +3.8 ps at SS (+13.7 without the tracks); hold +10.7 ps at SS, +0.1 ps at FF (+24.0 and +3.7 without) | e2 |
-| coverage | 90% lines and branches | 99.1% lines, 99.2% branches | signoff coverage (in CI), e2 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, e2 |
-| gate simulation | every run on the synthesized and final netlists | 22 of 22 | signoff gatesim, e2 |
-| equivalence, crossings, structure | pass | equiv 6/6, rtl 6/6, crossings 7/7, structure 7/7 | e2 |
-| power | workload at 909 ps | 88.3 mW (55.1 mW macros) | e2 |
-| static IR drop | at most 3% per rail at the 4 x 3 bump alignment | VDD 2.97% (20.8 mV), VSS 2.18% (15.3 mV) | e2 |
-| DRC | no class of error beyond a stock block's | none | e2 |
-| LVS | clean | clean | e2 |
-| slew | Liberty's 320 ps | no pin over (worst 281 ps at SS) | e2 |
-| hand-off views | GDS, LEF abstract, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | built by make views, views check passes | e2 |
+| SLVT share | at most 25% | 798 of 79,530 standard cells (1.0%) | v1 |
+| reserved M7 tracks | no shape within spacing | none (own check passes on the signed-off block) | v1 |
+| reserved-track coupling | setup and hold met with switching wires on every reserved track | func setup +3.8 ps at SS (+13.7 without the tracks); hold +10.7 ps at SS, +0.1 ps at FF (+24.0 and +3.7 without) | v1 |
+| coverage | 90% lines and branches | 99.1% lines, 99.2% branches | signoff coverage (in CI), v1 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, v1 |
+| gate simulation | every run on the synthesized and final netlists | 22 of 22 | signoff gatesim, v1 |
+| equivalence, crossings, structure | pass | equiv 6/6, rtl 6/6, crossings 7/7, structure 7/7 | v1 |
+| power | workload at 909 ps | 88.3 mW (55.1 mW macros) | v1 |
+| static IR drop | at most 3% per rail at the 4 x 3 bump alignment | VDD 2.97% (20.8 mV), VSS 2.18% (15.3 mV) | v1 |
+| DRC | no class of error beyond a stock block's | none | v1 |
+| LVS | clean | clean | v1 |
+| slew | Liberty's 320 ps | no pin over (worst 281 ps at SS) | v1 |
+| hand-off views | GDS, LEF abstract, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | built by make views, views check passes | v1 |
 
 ## RTL freeze
 
@@ -68,9 +68,11 @@ RTL change names the report, review or failing test that calls for it. The recor
 
 ## Status
 
-The block is signed off: run e2 gives SIGNOFF PASS with an empty signoff/pending and every own
-script passing (scan flush, four-state reset, Vt mix, reserved tracks, floorplan targets, clock
-report, reserved-track coupling, views), at the frozen outline.
+The block is signed off and released as 1.0 at commit 31f442f: one `make signoff` from an empty
+build folder in a fresh clone (run v1) gives SIGNOFF PASS with an empty signoff/pending and every
+own script passing (scan flush, four-state reset, Vt mix, reserved tracks, floorplan targets, clock
+report, reserved-track coupling, views), at the frozen outline, and the release bars pass on its
+database. The commits after 31f442f change documents only.
 
 Closed: the specification, the interface document, the integration notes and the review table;
 the reference model; the full RTL with its top-level bench, which passes all eleven runs; mutants
@@ -81,12 +83,9 @@ GDS; the own scripts; the RTL freeze (runs/, RTL freeze); the hand-off views and
 (`make views`). Closed in run r6 against run r5: signal slew, port skew, IR drop on both rails,
 DRC, the scan inputs' hold, and the cause of the ECO's routing fault. Closed in run e2: hold at
 every corner, clock slew, and the reserved-track coupling run's hold, by the ECO (runs/, run e2).
+Closed in run v1: the sign-off from one clean run at one commit, and release 1.0.
 
 Open:
-- Release 1.0 is not declared. A clone of fc389d1 with an empty build folder reproduced run r6's
-  placed, stitched, clocked and globally routed databases bit for bit, but its detailed route,
-  ECO, final stage and sign-off (`make signoff`, about 5 h 40 min on this machine) have not run,
-  so no sign-off comes from one clean run at one commit yet.
 - The coupling run's fast hold passes by 0.13 ps, the block's thinnest margin; the block alone
   holds +3.6 ps at FF. The sign-off command's notes on closing (asap7, at 20,000 cells and more)
   report hold inside a block 4 to 6 ps worse in flat timing than alone, which is more than this
@@ -94,10 +93,10 @@ Open:
 - The clock tree's two faults that the ECO mends (leaf buffers of small gated trees at the tree's
   taps, 25 um from their registers; single registers hung on tap nets, which the global router
   then routes as leaves on M2 and M3) are mended on the routed database, not in the tree's stage.
-- The ECO's detailed routing takes about 2 h for 630 nets, because the router works over the whole
-  die in its first two iterations, and needs 36 GB at 14 threads.
-- Detailed routing takes 2 h 43 min on 14 threads when the machine is shared (2 h 7 min alone,
-  run r5), with a peak of 33.4 GB.
+- The ECO's detailed routing takes 1 h 48 min for 630 nets (run v1), because the router works over
+  the whole die in its first two iterations, and needs 36.2 GB at 14 threads.
+- Detailed routing takes 2 h 22 min on 14 threads alone (run v1), with a peak of 33.3 GB; the whole
+  `make signoff` takes 5 h 42 min.
 - Power is 88.3 mW at the workload, against the specification's estimate of 55 mW. The sign-off
   counts each macro's own Liberty power at the workload's activity and adds the specification's
   figure (the locked macro_mw) on top, 55.1 mW for the nine macros against the 15.3 mW that the
