@@ -1,5 +1,11 @@
 global sram_clock_pins
 set block [ord::get_db_block]
+source $::env(LIMAY_FLOW)/clock_tree.tcl
+
+# root buffer at the port, no register on a tap net, leaf buffers at their registers
+clock_tree::port_buffer clk BUFx24_ASAP7_75t_L
+clock_tree::move_tap_registers clk
+clock_tree::place_leaf_buffers clk 5
 
 # leaf buffers of the ungated clk tree
 set leaf_buffers {}
@@ -73,6 +79,9 @@ set ::clock_tree_built 1
 source $::env(LIMAY_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# gated branches balanced against the ungated registers
+clock_tree::balance clk BUFx2_ASAP7_75t_L 12 1 8
 
 # long clock leaves split, then chains in falling order of clock arrival, before hold repair
 source $::env(LIMAY_FLOW)/clock_split.tcl

@@ -44,10 +44,14 @@ set before [eco_slack]
 utl::info FLW 972 "before the ECO: $before"
 set worst [tcl::mathfunc::min {*}[concat {*}[dict values [dict map {corner delays} $before {dict values $delays}]]]]
 set setup_margin [expr {[info exists ::env(LIMAY_ECO_SETUP_MARGIN)] ? $::env(LIMAY_ECO_SETUP_MARGIN) : 5}]
-set hold_margin [expr {[info exists ::env(LIMAY_ECO_HOLD_MARGIN)] ? $::env(LIMAY_ECO_HOLD_MARGIN) : 8}]
+# Hold is repaired to 12 ps: the block must keep 6 ps at every corner, alone and with the
+# reserved tracks switching, and run v1's ECO, repairing to 8 ps, left 0.13 ps at FF in the
+# coupling run.
+set hold_margin [expr {[info exists ::env(LIMAY_ECO_HOLD_MARGIN)] ? $::env(LIMAY_ECO_HOLD_MARGIN) : 12}]
 
 utl::info FLW 976 "[sta::max_slew_violation_count] pins over their slew limit"
-if {$worst >= 0 && [llength [find_timing_paths -path_delay min_max -slack_max 0]] == 0
+if {$worst >= 0 && [llength [find_timing_paths -path_delay max -slack_max 0]] == 0
+    && [llength [find_timing_paths -path_delay min -slack_max $hold_margin]] == 0
     && [sta::max_slew_violation_count] == 0 && [dict size [eco_clock::over_limit]] == 0} {
   file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
   utl::info FLW 973 "no violation: the routed database is left as it is"
@@ -149,13 +153,29 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# On a routed database the router may find no access point on a pin next to new cells
-# (DRT-1231), also on nets that the ECO left alone. Those nets lose their wires too, and the
-# router runs again.
+# On a routed database the router keeps every wire and routes only the nets without one, but its
+# first two iterations still visit every worker of the die: run v1's ECO spent 52 and 54 min on
+# them for 630 nets. Its passes are therefore stepped here: one pass for the nets without wires,
+# with workers three times the usual size, then passes that visit only the workers with markers.
+# Each step's arguments are the worker size and offset, maze iterations, the DRC, marker and
+# fixed-shape costs, the cost decay, the rip-up mode (3 for unrouted nets, 0 for markers) and
+# whether to follow the guides, as in the router's own schedule.
 proc eco_route {arguments} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$arguments -verbose 1
+  detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$arguments -verbose 1
+  drt::step_dr 21 0 3 8 0 8 0.95 3 1
+  foreach step {{7 0 8 8 32 16 0.95 0 0} {7 -1 8 8 32 16 0.95 0 0} {7 -2 8 8 32 16 0.95 0 0}
+                {7 -3 8 8 32 16 0.95 0 0} {7 0 8 16 32 24 0.95 0 0} {7 -1 8 16 32 24 0.95 0 0}
+                {7 -2 8 32 32 32 0.95 0 0} {7 -3 8 32 32 80 0.95 0 0}} {
+    if {[detailed_route_num_drvs] == 0} {
+      break
+    }
+    drt::step_dr {*}$step
+  }
+  drt::step_end
+  if {[detailed_route_num_drvs] > 0} {
+    utl::error FLW 987 "[detailed_route_num_drvs] routing violations left after the ECO's routing"
+  }
 }
 set block [ord::get_db_block]
 for {set attempt 1} {[catch {tee -variable route_log [list eco_route $route_args]} message]} {incr attempt} {

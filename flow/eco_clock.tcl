@@ -138,10 +138,13 @@ proc eco_clock::run {} {
 # and the extracted parasitics have been read again.
 proc eco_clock::estimate {} {
   variable edited
-  foreach net [lsort -unique $edited] {
+  # by name: the handles carry memory addresses, whose order changes from run to run
+  set block [ord::get_db_block]
+  set nets [lmap name [lsort -unique [lmap net $edited {$net getName}]] {$block findNet $name}]
+  foreach net $nets {
     est::estimate_parasitic_net [get_nets [sta_name $net]]
   }
-  foreach net [lsort -unique $edited] {
+  foreach net $nets {
     set worst 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {

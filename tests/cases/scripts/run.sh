@@ -65,18 +65,52 @@ expect fail tracks_missing "reserved_tracks: missing $databases/no_such.odb" \
   openroad -python -exit -no_splash scripts/check_reserved_tracks.py $databases/no_such.odb
 
 # clock report
-expect pass clock_arithmetic "clk                8    297.5    250.0    330.0     80.0" \
+expect fail clock_arithmetic "clk                8    297.5    250.0    330.0     80.0" \
   python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_pass.txt
-expect pass clock_arithmetic_edges "south  ring_clk           2    130.0      30.0      30.0" \
+expect fail clock_arithmetic_edges "south  ring_clk           2    130.0      30.0      30.0" \
   python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_pass.txt
 expect fail clock_spread "east   clk                3    296.7      43.3      46.7  over 30 ps" \
   python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_fail.txt
 expect fail clock_unparsed "unparsed line 'clk 3OO west u_west_1/CLK'" \
   python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_unparsed.txt
+expect pass clock_within "clk                7    283.6    250.0    310.0     60.0" \
+  python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_within.txt
+expect pass clock_ring_unbounded "ring_clk           3    130.0    100.0    170.0     70.0" \
+  python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_within.txt
+expect pass clock_branches "u_gate_b         2    297.5    285.0    310.0" \
+  python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_within.txt
+expect fail clock_skew "clock_report: FAIL, clk skew 60.5 ps over 60 ps" \
+  python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_skew.txt
+expect fail clock_mean "clock_report: FAIL, clk mean insertion 300.5 ps over 300 ps" \
+  python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_mean.txt
+expect fail clock_spread_alone "clock_report: FAIL, port register arrivals spread beyond 30 ps of their mean" \
+  python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_spread.txt
+expect fail clock_branch_mixed "the branch column is on some lines only" \
+  python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_branch_mixed.txt
+expect fail clock_columns "unparsed line 'clk 290 east u_east_0/CLK u_gate extra'" \
+  python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_columns.txt
 expect fail clock_no_tree "clk has no clock tree" \
   scripts/clock_report.py $databases/clock_tree_placed.odb --sdc $cases/clock_tree.sdc
-expect pass clock_tree "west   clk                5" \
+# the tree as built, with its root buffer at the centre of the registers
+expect fail clock_tree "west   clk                5" \
   scripts/clock_report.py $databases/clock_tree.odb --sdc $cases/clock_tree.sdc
+expect fail clock_root_far "clock_report: FAIL, clk root buffer clkbuf_0_clk is 15.0 um from the port, over 10 um" \
+  scripts/clock_report.py $databases/clock_tree.odb --sdc $cases/clock_tree.sdc
+# a root buffer by the port, a clock gate and two falling-edge registers, then one fault each
+expect pass clock_gated "clock_report: PASS" \
+  scripts/clock_report.py $databases/clock_tree_gated.odb --sdc $cases/clock_tree.sdc
+expect pass clock_gated_branch "u_west_gate         4" \
+  scripts/clock_report.py $databases/clock_tree_gated.odb --sdc $cases/clock_tree.sdc
+expect pass clock_gated_leaves "clk: 2 leaf nets, worst driver 0.0 um outside" \
+  scripts/clock_report.py $databases/clock_tree_gated.odb --sdc $cases/clock_tree.sdc
+expect fail clock_fanout \
+  "clock_report: FAIL, clk port drives 2 loads (clkbuf_1_0__f_clk/A, clock_root/A), not exactly one root buffer" \
+  scripts/clock_report.py $databases/clock_tree_fanout.odb --sdc $cases/clock_tree.sdc
+expect fail clock_register_on_tree \
+  "clock_report: FAIL, clk net clknet_0_clk drives tree buffers (2) and register clock pins (1, first u_ready/CLK)" \
+  scripts/clock_report.py $databases/clock_tree_register_on_tree.odb --sdc $cases/clock_tree.sdc
+expect fail clock_leaf_far "clock_report: FAIL, clk leaf net clknet_1_1__leaf_clk of 7 registers is driven from 11.0 um" \
+  scripts/clock_report.py $databases/clock_tree_leaf_far.odb --sdc $cases/clock_tree.sdc
 
 # reserved-track coupling: the routed clock_tree design at a relaxed clock, then at a clock halfway
 # between the block's own worst slow-corner setup slack and the one with the tracks filled, where

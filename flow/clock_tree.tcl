@@ -1,0 +1,373 @@
+namespace eval clock_tree {}
+
+proc clock_tree::master {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+
+proc clock_tree::is_buffer {iterm} {
+  return [string match BUF* [master $iterm]]
+}
+
+proc clock_tree::is_register {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && [$master getType] ne "BLOCK" && [$master isSequential]
+                && ![string match ICG* [$master getName]]}]
+}
+
+proc clock_tree::loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc clock_tree::output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# an inverter whose output clocks registers only, as cloned beside falling-edge registers
+proc clock_tree::is_leaf_inverter {iterm} {
+  if {![string match INV* [master $iterm]]} {
+    return 0
+  }
+  set net [output [$iterm getInst]]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [loads $net] {
+    if {![is_register $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the tree builder's dummy loads balance a leaf's load and drive nothing
+proc clock_tree::is_dummy_load {iterm} {
+  if {![string match {[BI][UN][FV]*} [master $iterm]]} {
+    return 0
+  }
+  set net [output [$iterm getInst]]
+  return [expr {$net eq "NULL" || ![llength [loads $net]]}]
+}
+
+# register clock pins of a leaf net, also those behind its inverters; empty if it is no leaf
+proc clock_tree::leaf_registers {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match {[BI][UN][FV]*} [master $driver]]} {
+    return {}
+  }
+  set registers {}
+  foreach iterm [loads $net] {
+    if {[is_register $iterm]} {
+      lappend registers $iterm
+    } elseif {[is_dummy_load $iterm]} {
+      continue
+    } elseif {[is_leaf_inverter $iterm]} {
+      lappend registers {*}[loads [output [$iterm getInst]]]
+    } else {
+      return {}
+    }
+  }
+  return $registers
+}
+
+# nets of a clock network, from its port through buffers, inverters and clock gates
+proc clock_tree::nets {port} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend found $net
+    foreach iterm [loads $net] {
+      if {[string match {[BI][UN][FV]*} [master $iterm]] || [string match ICG* [master $iterm]]} {
+        set next [output [$iterm getInst]]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_tree::median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# how far a point lies outside the pins' box grown by margin, in database units
+proc clock_tree::outside {x y iterms margin} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  set dx [expr {max(0, [tcl::mathfunc::min {*}$xs] - $margin - $x, $x - [tcl::mathfunc::max {*}$xs] - $margin)}]
+  set dy [expr {max(0, [tcl::mathfunc::min {*}$ys] - $margin - $y, $y - [tcl::mathfunc::max {*}$ys] - $margin)}]
+  return [expr {$dx + $dy}]
+}
+
+# a buffer between the port and the tree, in the core row beside the port
+proc clock_tree::port_buffer {port master_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads [$net getITerms]
+
+  set buffer [odb::dbInst_create $block $master ${port}_port_buffer]
+  set tree [odb::dbNet_create $block ${port}_port_buffered]
+  $tree setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tree
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tree
+
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 990 [format "%s drives the %s tree from (%.2f, %.2f) um, %d loads" [$buffer getName] $port \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $loads]]
+  return $buffer
+}
+
+# leaf buffers outside their registers' box go to the registers' median
+proc clock_tree::place_leaf_buffers {port margin_um} {
+  set margin [ord::microns_to_dbu $margin_um]
+  set moved {}
+  foreach net [nets $port] {
+    set registers [leaf_registers $net]
+    if {![llength $registers]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set distance [outside $x $y $registers $margin]
+    if {$distance == 0} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set xs [lmap iterm $registers {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $registers {lindex [$iterm getAvgXY] 2}]
+    $inst setLocation [expr {[median $xs] - [$master getWidth] / 2}] [expr {[median $ys] - [$master getHeight] / 2}]
+    lappend moved $inst
+    utl::info FLW 991 [format "leaf %s, %d registers: %s moved from %.1f um outside its registers" \
+      [$net getName] [llength $registers] [$inst getName] [ord::dbu_to_microns $distance]]
+  }
+  return $moved
+}
+
+# leaf nets below a net, through its buffers
+proc clock_tree::leaves_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [loads $net] {
+      if {[is_buffer $iterm] && ![is_dummy_load $iterm]} {
+        set next [output [$iterm getInst]]
+        if {[llength [leaf_registers $next]]} {
+          lappend found $next
+        } else {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# registers on nets that also drive clock buffers go to the nearest leaf below
+proc clock_tree::move_tap_registers {port} {
+  set count 0
+  foreach net [nets $port] {
+    set registers {}
+    set buffers 0
+    foreach iterm [loads $net] {
+      if {[is_register $iterm]} {
+        lappend registers $iterm
+      } elseif {[is_buffer $iterm] && ![is_dummy_load $iterm]} {
+        incr buffers
+      }
+    }
+    if {!$buffers || ![llength $registers]} {
+      continue
+    }
+    set leaves [leaves_below $net]
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set best {}
+      foreach leaf $leaves {
+        lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+          set best [list $leaf $distance]
+        }
+      }
+      if {$best eq {}} {
+        utl::error FLW 992 "[$net getName] drives buffers but has no leaf below it for [$iterm getName]"
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      incr count
+      utl::info FLW 993 [format "%s moved from %s to leaf %s, %.1f um away" [$iterm getName] [$net getName] \
+        [[lindex $best 0] getName] [ord::dbu_to_microns [lindex $best 1]]]
+    }
+  }
+  return $count
+}
+
+# register clock pins below a net, through buffers and clock gates, leaving out those behind
+# inverters (they take the other edge)
+proc clock_tree::registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [loads $net] {
+      if {[is_register $iterm]} {
+        lappend found $iterm
+      } elseif {[is_buffer $iterm] || [string match ICG* [master $iterm]]} {
+        set next [output [$iterm getInst]]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_tree::mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [get_pins [string map {\\ {}} [$iterm getName]]] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# registers clocked from a port without a clock gate between
+proc clock_tree::ungated_registers {port} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [loads $net] {
+      if {[is_register $iterm]} {
+        lappend found $iterm
+      } elseif {[is_buffer $iterm]} {
+        set next [output [$iterm getInst]]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Each gated branch is brought to the mean arrival of the ungated registers. A late branch has
+# its gate moved once to the net above its driver; an early one gets delay buffers in front of
+# its gate while it stays early by more than half of one buffer's delay.
+proc clock_tree::balance {port delay_master tolerance_ps raise rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_master]
+  set gates {}
+  foreach net [nets $port] {
+    foreach iterm [loads $net] {
+      if {[string match ICG* [master $iterm]]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  set ungated [ungated_registers $port]
+  set state {}
+  set last {}
+  set step 0.0
+  set delays 0
+  set raised 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_arrival $ungated]
+    set changes 0
+    set gains {}
+    foreach gate $gates {
+      set registers [registers_below [output $gate]]
+      if {![llength $registers]} {
+        continue
+      }
+      set name [$gate getName]
+      set offset [expr {[mean_arrival $registers] - $target}]
+      if {[dict exists $last $name]} {
+        lappend gains [expr {$offset - [dict get $last $name]}]
+        dict unset last $name
+      }
+      set action [expr {[dict exists $state $name] ? [dict get $state $name] : "none"}]
+      set clock [$gate findITerm CLK]
+      set net [$clock getNet]
+      set driver [$net getFirstOutput]
+      if {$offset > $tolerance_ps && $raise && $action eq "none"} {
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
+          continue
+        }
+        set above [[[$driver getInst] findITerm A] getNet]
+        if {[$above getBTermCount]} {
+          continue
+        }
+        $clock disconnect
+        $clock connect $above
+        dict set state $name raised
+        incr raised
+        incr changes
+      } elseif {$offset < -$tolerance_ps && $action in {none delaying} && -$offset > 0.5 * $step} {
+        set buffer [odb::dbInst_create $block $master clock_delay_$delays]
+        set delayed [odb::dbNet_create $block clock_delay_net_$delays]
+        incr delays
+        $delayed setSigType CLOCK
+        $clock disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $clock connect $delayed
+        lassign [$clock getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set state $name delaying
+        dict set last $name $offset
+        incr changes
+      }
+    }
+    if {[llength $gains]} {
+      set step [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    }
+    if {!$changes} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set target [mean_arrival $ungated]
+  set worst 0.0
+  foreach gate $gates {
+    set registers [registers_below [output $gate]]
+    if {[llength $registers]} {
+      set worst [expr {max($worst, abs([mean_arrival $registers] - $target))}]
+    }
+  }
+  utl::info FLW 994 [format "%d gated branches against the ungated mean %.1f ps: %d delay buffers of %.1f ps, %d gates moved up, worst branch %.1f ps off after %d rounds" \
+    [llength $gates] $target $delays $step $raised $worst $round]
+}
+
