@@ -261,3 +261,8 @@ margins, which the top should know:
   at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing than
   alone; if that holds here, the FF margin is used up in flat timing. No flat timing of this
   block inside a top has been run.
+- Release 1.0's timing ECO did not repeat on another machine of the same kind: from the same
+  routed database and the same slacks before repair it estimated one edited clock net at 70.9 ps
+  against 58.2 ps and went on to 254 hold buffers against 114 (the README lists the figures).
+  That run did not reach sign-off. Release 1.0's views come from the run that did (run v1, equal
+  to run e2), and a rebuild elsewhere may not reproduce them bit for bit until the cause is found.

@@ -696,27 +696,77 @@ the integration notes state this assumption.
 Clock tree and Vt
 =================
 
-The clk tree is built from the south-edge port with wires on M5 and above between its buffers;
-a net that clocks a register is routed like a signal, on M2 to M4, by the global router's rule.
-A leaf buffer therefore sits beside its registers, and no register hangs on a net between
-buffers: the ECO on the routed block mends both where a clock pin exceeds 62 ps at SS. The
-registers on port paths on all three edges stay within 30 ps of the mean arrival, so that the
-port budgets hold at each edge.
+The clk tree starts at a BUFx24 root buffer in the core row beside the south-edge port, so the
+top's driver sees the buffer's input and a few micrometres of wire rather than the trunk to the
+tree's centre (20 fF and 130 ps of slew at SS without it). Below it the tree builder's H-tree
+clocks the ungated registers, and a tree of its own clocks the 68 clock gates, each of which
+drives a small H-tree over its branch. After the builder, each register on a net that drives
+clock buffers moves to the nearest leaf below that net, each leaf buffer outside its registers'
+box moves to their median, and each gated branch is brought within 12 ps of the ungated
+registers' mean arrival: an early branch gets BUFx2 delay buffers in front of its gate, a late
+one has its gate moved to the net above its driver. The SRAM clock pins are connected after the
+tree is built, each macro through a buffer of its own fed from the net above the nearest leaf,
+so that the macros switch with the registers beside them and are not clocked early. ring_clk
+has a small tree of its own.
 
-The insertion delay follows from the tree's depth. The 13,081 clk registers sit seven or eight
-BUFx12 levels below the port, and a gated branch replaces the lowest levels by its clock gate and
-three levels of its own, with delay buffers to balance it. At SS a level costs 30 to 40 ps of
-buffer delay and M5 wire, and the port's own wire to the first buffer about 60 ps, so the mean
-arrival comes to about 270 to 380 ps. The first plan's 300 ps assumed fewer levels and a short
-port wire. Run e2, the signed-off layout, measures 367 ps at SS in the sign-off, with a skew of
-102 ps. The port's wire (20 fF, 130 ps of slew at SS) is where delay could be taken out first,
-with the root buffer beside the port. The top balances against the arrival that the Liberty views
-carry. The SRAM clock pins are connected to the register tree after it is built, so that the
-macros are not clocked early. ring_clk has a small tree of its own.
+Nets between clock buffers are routed on M5 to M7 with the clock_spacing rule, which keeps the
+layers' default width and doubles their default spacing on M5, M6 and M7. A net that clocks a
+register is a leaf, and the global router routes it like a signal on M2 to M4. The rule defines
+nothing below M5, so leaf wires take the default width and spacing, and the leaf buffer beside
+its registers keeps them short.
 
-LVT is the base threshold for flops, clock cells and logic. SLVT is used only by timing repair and
-stays at or below 25% of the cells. RVT is allowed for leakage recovery. A project script counts
-the mix in the final netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - bound, clk
+     - value
+     - reason
+   * - mean insertion at SS
+     - at most 300 ps
+     - the plan's figure, against which the top balances the sixteen tiles
+   * - skew at SS, every register
+     - at most 60 ps
+     - the port registers' window of 30 ps either side of the mean, applied to every register, so
+       that no internal link sees more skew than a port path and hold repair does not string
+       buffers on links between branches (run v1's tree, 102 ps, took 2,333 hold buffers)
+   * - port registers on each edge
+     - within 30 ps of the mean
+     - the port budgets are set at the mean arrival
+   * - register clock pin slew at TT
+     - at most 60 ps from detailed routing on
+     - the sign-off's limit, met before the ECO, whose clock edits then find nothing
+   * - leaf buffer
+     - inside its registers' box grown by 5 um
+     - a leaf is routed on M2 to M4; run r6's leaf buffer 25 um from its registers gave 80.8 ps
+   * - root buffer
+     - within 10 um of the port
+     - the top drives the buffer, not the trunk
+   * - registers on nets that drive clock buffers
+     - none
+     - such a net is a leaf to the global router and leaves the clock layers (run r6: 108 um on
+       M3, 63.4 ps at TT)
+   * - hold, func and shift, FF, TT and SS
+     - at least +6 ps, alone and with the reserved tracks switching
+     - flat timing in the top reads hold 4 to 6 ps worse inside a block of 20,000 cells and more
+       (the sign-off command's closing notes for asap7)
+
+The insertion follows from the tree's depth. An ungated register sits behind the root buffer, a
+trunk of two builder buffers in series, six H-tree levels and its leaf buffer, and at SS an LVT
+stage costs 35 to 45 ps of buffer delay and M5 wire. A gated branch reaches its gate through the gates'
+own tree and adds the gate and two or three levels, and the builder matches the two with delay
+buffers. With LVT cells the mean arrival therefore comes to about 330 to 380 ps, above the plan's 300 ps,
+which assumed fewer levels and a short port wire. The trials of run c1 took 49 ps out of the
+ungated tree's trunk, but every variant then left gated branches 80 to 130 ps late, because the
+gates' tree could not be shortened alike. SLVT cells shorten every stage alike, so the balance
+holds, and bring the estimate of about 345 ps at sign-off to about 300 ps. The README gives the
+sign-off's figures. The top balances against the arrival that the Liberty
+views carry.
+
+LVT is the base threshold for flops and logic. The clk tree's buffers, inverters and clock gates
+are SLVT, which takes about 14% off the insertion for the leakage of about 1,900 cells (run c1).
+Otherwise SLVT is used only by timing repair, and it stays at or below 25% of the cells. RVT is
+allowed for leakage recovery. A project script counts the mix in the final netlist.
 
 
 Sign-off names and figures

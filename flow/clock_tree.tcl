@@ -371,3 +371,30 @@ proc clock_tree::balance {port delay_master tolerance_ps raise rounds} {
     [llength $gates] $target $delays $step $raised $worst $round]
 }
 
+
+# clock cells of a network to another threshold flavour, which shares their footprint and pins
+proc clock_tree::swap_vt {port flavour} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach net [nets $port] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG)\w+_ASAP7_75t_(L|R|SL)$} $name]} {
+      continue
+    }
+    set master [$db findMaster [regsub {_(L|R|SL)$} $name _$flavour]]
+    if {$master eq "NULL"} {
+      utl::error FLW 995 "no $flavour flavour of $name"
+    }
+    if {[$master getName] ne $name} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  utl::info FLW 996 "$swapped cells of the $port tree swapped to ${flavour}VT"
+  return $swapped
+}

@@ -74,6 +74,10 @@ dict for {name pins} $macro_pins {
   incr index
 }
 
+# Every clk tree cell is SLVT, which takes about 14% off the insertion (run c1: 422.8 to
+# 361.9 ps in the tree's estimate); the gates' enables and the registers stay LVT.
+clock_tree::swap_vt clk SL
+
 # port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(LIMAY_SDC)

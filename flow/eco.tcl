@@ -113,13 +113,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets of every cell that is new, resized or moved, and nets whose pins changed, lose their
-# wires and are routed again
+# Nets of every cell that is new, resized or moved, and nets whose pins changed, lose their
+# wires and are routed again. A threshold swap keeps the cell's footprint and pins, so its nets
+# keep their wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $state $name] && [dict get $state $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
+  if {[dict exists $state $name]} {
+    lassign [dict get $state $name] master x y
+    if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && [list $x $y] eq [$inst getLocation]} {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

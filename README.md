@@ -86,6 +86,18 @@ every corner, clock slew, and the reserved-track coupling run's hold, by the ECO
 Closed in run v1: the sign-off from one clean run at one commit, and release 1.0.
 
 Open:
+- Run v1's ECO did not repeat on another machine of this kind (Intel Xeon at 2.00 GHz, 15 cores,
+  47 GB, fresh clone of 2e0c9f9, the Makefile's thread counts). That run repeated run r6's route
+  exactly (2,333 hold buffers at the tree stage, global route WNS +0.2 ps, fast hold +7.3 ps,
+  router violations 19,422, 1,519, 702, 16, 1, 0, 597,809 um), and its ECO read the same slacks
+  before repair as run e2 and made the same three clock edits, but then estimated
+  clknet_6_63__leaf_clk_regs at 70.9 ps against run e2's 58.2 ps, found 319 hold endpoints
+  against 400, inserted 10 slew buffers in 8 nets against 11 in 9 and 254 hold buffers against
+  114, and rerouted 514 nets against 630. Its router ran at about half run v1's speed, so its
+  ECO routing, final stage and sign-off were not reached. The one order in the ECO that followed
+  memory addresses (the edited clock nets were sorted by their Tcl handles, which differ from run
+  to run) now follows net names; it was not shown to be the cause, and a repeat from two clones
+  with a clean environment has not been run yet.
 - The coupling run's fast hold passes by 0.13 ps, the block's thinnest margin; the block alone
   holds +3.6 ps at FF. The sign-off command's notes on closing (asap7, at 20,000 cells and more)
   report hold inside a block 4 to 6 ps worse in flat timing than alone, which is more than this
