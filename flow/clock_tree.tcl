@@ -44,9 +44,10 @@ proc clock_tree::is_leaf_inverter {iterm} {
   return 1
 }
 
-# the tree builder's dummy loads balance a leaf's load and drive nothing
+# the tree builder's dummy loads (buffers and CKINVDC inverters) balance a leaf's load and drive
+# nothing
 proc clock_tree::is_dummy_load {iterm} {
-  if {![string match {[BI][UN][FV]*} [master $iterm]]} {
+  if {[is_register $iterm] || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
     return 0
   }
   set net [output [$iterm getInst]]

@@ -102,6 +102,12 @@ repair_timing_helper -setup_margin 30
 detailed_placement
 check_placement -verbose
 
+# legalization can push a leaf buffer off its registers
+if {[llength [clock_tree::place_leaf_buffers clk 5]]} {
+  detailed_placement
+  check_placement -verbose
+}
+
 # Clock nets keep twice the spacing on M5 to M7. Wider wires would break the layers' width tables.
 create_ndr -name clock_spacing -spacing {M5:M7 *2} -width {M5:M7 *1}
 assign_ndr -ndr clock_spacing -all_clocks

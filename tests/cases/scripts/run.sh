@@ -64,6 +64,23 @@ tracks fail wide_blockage "FAIL, 21 shapes"
 expect fail tracks_missing "reserved_tracks: missing $databases/no_such.odb" \
   openroad -python -exit -no_splash scripts/check_reserved_tracks.py $databases/no_such.odb
 
+# ECO repeat: two runs' ECO lines and databases
+repeat=$out/eco_repeat
+rm -rf "$repeat"
+for run in a b lines database; do
+  mkdir -p "$repeat/$run/logs/asap7/limay_pce/base" "$repeat/$run/results/asap7/limay_pce/base"
+  cp $cases/eco_repeat.log "$repeat/$run/logs/asap7/limay_pce/base/5_4_eco.log"
+  echo "routed database" > "$repeat/$run/results/asap7/limay_pce/base/5_route.odb"
+done
+sed -i 's/Inserted 114 hold buffers/Inserted 115 hold buffers/' "$repeat/lines/logs/asap7/limay_pce/base/5_4_eco.log"
+sed -i 's/cpu time = 00:52:09/cpu time = 01:48:10/' "$repeat/b/logs/asap7/limay_pce/base/5_4_eco.log"
+echo "another routed database" > "$repeat/database/results/asap7/limay_pce/base/5_route.odb"
+expect pass eco_repeat_equal "eco_repeat: 9 ECO lines equal" scripts/eco_repeat.sh "$repeat/a" "$repeat/b"
+expect fail eco_repeat_lines "> [INFO RSZ-0032] Inserted 115 hold buffers." scripts/eco_repeat.sh "$repeat/a" "$repeat/lines"
+expect fail eco_repeat_database "eco_repeat: 5_route.odb differs" scripts/eco_repeat.sh "$repeat/a" "$repeat/database"
+expect fail eco_repeat_missing "eco_repeat: missing $repeat/none/logs/asap7/limay_pce/base/5_4_eco.log" \
+  scripts/eco_repeat.sh "$repeat/a" "$repeat/none"
+
 # clock report
 expect fail clock_arithmetic "clk                8    297.5    250.0    330.0     80.0" \
   python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_pass.txt
