@@ -173,6 +173,42 @@ at both corners once a clock tree exists.
      - 0
      - 0 router markers; DRC clean
      - 79,539 cells, 52.3%
+   * - c1
+     - 2e0c9f9, 6275650
+     - clock tree trials on v1's scan database, no timing repair
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - clk mean 445.1 ps (1.0's tree) to 361.9 ps (SLVT), tree estimate
+   * - n1
+     - 6275650
+     - tree stage of 1.1 with LVT cells, global route; detailed route stopped
+     - -0.3
+     - -0.3
+     - +10.6 slow, +4.7 fast
+     - 0
+     - not routed
+     - 79,545 cells
+   * - n2
+     - 43d1ac5
+     - n1 with SLVT clock cells, global route; detailed route stopped
+     - +0.3
+     - 0
+     - +23.0 slow, +7.9 fast
+     - 0
+     - not routed
+     - 79,237 cells
+   * - n3
+     - cb2f0d6
+     - tree stage of 1.1, global route
+     - +0.1
+     - 0
+     - +24.2 slow, +10.0 fast
+     - 0
+     - not routed
+     - 79,258 cells
 
 Release 1.0
 -----------
@@ -199,4 +235,6 @@ Records
 - Closure run from an empty build folder (runs p3, g5, r6 and e1).
 - Timing ECO against the coupling parasitics, with clock slew repair (run e2).
 - Release run from a clean clone (run v1).
+- Clock tree trials for release 1.1 (run c1).
+- Tree stage of release 1.1 through global route (runs n1 to n3).
 - RTL freeze.

@@ -74,6 +74,15 @@ own script passing (scan flush, four-state reset, Vt mix, reserved tracks, floor
 report, reserved-track coupling, views), at the frozen outline, and the release bars pass on its
 database. The commits after 31f442f change documents only.
 
+Release 1.1 is in progress from commit cb2f0d6 on: the same RTL, outline, pins and grid, with the
+clock tree built right in its own stage and an ECO that routes only its nets (runs/, run c1 and
+run n3). The tree stage now puts a BUFx24 root buffer beside the clk port, moves registers off
+the tap nets and leaf buffers to their registers, makes every clk tree cell SLVT and brings each
+gated branch within 12 ps of the ungated registers' mean arrival (specification, Clock tree and
+Vt). Run n3 is this flow from the scan database: at global route overflow 0, slow WNS +0.1 ps,
+TNS 0, hold +24.2 ps slow and +10.0 ps fast, 79,258 cells. Its detailed route, ECO and sign-off,
+and the release run, are not done yet, so the targets below are still release 1.0's.
+
 Closed: the specification, the interface document, the integration notes and the review table;
 the reference model; the full RTL with its top-level bench, which passes all eleven runs; mutants
 and coverage, with coverage in CI; constraints for the func and shift modes; the flow from
@@ -155,5 +164,10 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 | `make reserved-coupling` | timing of 6_final.odb with a switching M7 wire on every reserved track (specification, Sign-off), in both modes at the flow's slow and fast corners beside the block's own figures. Track couplings count twice in late analysis and not at all in early analysis. It fails on a negative slack. Parasitics, logs and the coupled nets are written to build/reserved_coupling. |
 | `bash tests/cases/scripts/coupling_gcd.sh` | the same run on ORFS's asap7 gcd, routed with the reserved-track blockages (about 3 min, outside CI). It passes at a relaxed clock and fails at one where only the track coupling makes the slack negative. |
 | `python3 scripts/count_cells.py` | cells by unit against the plan's estimate |
+| `scripts/eco_repeat.sh WORK_A WORK_B` | compares two runs of `make eco` (their FLOW_WORK folders): the ECO's own lines and the MD5 sum of 5_route.odb |
+
+The flow needs only `PATH` (with the tools above) and `FLOW_HOME`; the sign-off command finds its
+kits itself. A run started with `env -i PATH="$PATH" HOME="$(mktemp -d)" FLOW_HOME=/opt/orfs/flow`
+sees nothing else of the caller's environment.
 
 build/ is a working folder and is never committed.
