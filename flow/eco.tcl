@@ -147,6 +147,9 @@ dict for {name net} $rerouted {
   }
 }
 utl::info FLW 974 "[llength $changed] cells added or resized, [dict size $rerouted] nets rerouted"
+set listing [open $::env(REPORTS_DIR)/5_eco_rerouted.txt w]
+puts $listing [join [lsort [dict keys $rerouted]] \n]
+close $listing
 global_route -end_incremental
 
 global_connect
@@ -200,6 +203,9 @@ for {set attempt 1} {[catch {tee -variable route_log [list eco_route $route_args
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    set listing [open $::env(REPORTS_DIR)/5_eco_rerouted.txt a]
+    puts $listing [[$iterm getNet] getName]
+    close $listing
   }
   utl::info FLW 979 "[expr {[llength $pins] / 2}] pins without access, their nets are routed again"
 }

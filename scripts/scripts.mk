@@ -8,7 +8,7 @@ RESERVED_COUPLING_INPUT ?= $(SCRIPTS_RESULTS)/6_final.odb
 RESERVED_COUPLING_SDC ?= constraints/limay_pce_func.sdc constraints/limay_pce_shift.sdc
 RESERVED_COUPLING_OUT ?= build/reserved_coupling
 
-.PHONY: xprop vt-mix reserved-tracks reserved-coupling clock-report scripts-test
+.PHONY: xprop vt-mix reserved-tracks reserved-coupling clock-report eco-untouched scripts-test
 
 xprop:
 	scripts/xprop_reset.sh
@@ -29,6 +29,17 @@ reserved-coupling:
 
 clock-report:
 	scripts/clock_report.py $(CLOCK_REPORT_INPUT)
+
+# the nets whose routing the timing ECO changed, against its list of rerouted nets
+ECO_UNTOUCHED_OUT ?= build/eco_untouched
+eco-untouched:
+	mkdir -p $(ECO_UNTOUCHED_OUT)
+	for database in 5_route_pre_eco 5_route; do \
+		echo "read_db $(SCRIPTS_RESULTS)/$$database.odb; write_def $(ECO_UNTOUCHED_OUT)/$$database.def" \
+			| openroad -exit -no_splash > $(ECO_UNTOUCHED_OUT)/$$database.log 2>&1 || exit 1; \
+	done
+	python3 scripts/eco_untouched.py $(ECO_UNTOUCHED_OUT)/5_route_pre_eco.def $(ECO_UNTOUCHED_OUT)/5_route.def \
+		$(subst /results/,/reports/,$(SCRIPTS_RESULTS))/5_eco_rerouted.txt
 
 # each script on its own passing and failing inputs
 scripts-test:

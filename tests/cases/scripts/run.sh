@@ -81,6 +81,16 @@ expect fail eco_repeat_database "eco_repeat: 5_route.odb differs" scripts/eco_re
 expect fail eco_repeat_missing "eco_repeat: missing $repeat/none/logs/asap7/limay_pce/base/5_4_eco.log" \
   scripts/eco_repeat.sh "$repeat/a" "$repeat/none"
 
+# ECO untouched nets: a rerouted net that the ECO did not list
+echo n2 > $out/eco_untouched_n2.txt
+echo n1 > $out/eco_untouched_n1.txt
+expect pass eco_untouched_listed "eco_untouched: PASS, only listed nets changed" \
+  python3 scripts/eco_untouched.py $cases/eco_untouched_before.def $cases/eco_untouched_after.def $out/eco_untouched_n2.txt
+expect fail eco_untouched_unlisted "changed: n2" \
+  python3 scripts/eco_untouched.py $cases/eco_untouched_before.def $cases/eco_untouched_after.def $out/eco_untouched_n1.txt
+expect fail eco_untouched_no_nets "no NETS section" \
+  python3 scripts/eco_untouched.py $cases/eco_repeat.log $cases/eco_untouched_after.def $out/eco_untouched_n1.txt
+
 # clock report
 expect fail clock_arithmetic "clk                8    297.5    250.0    330.0     80.0" \
   python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_pass.txt
