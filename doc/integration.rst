@@ -11,6 +11,15 @@ They describe release 1.0, commit 31f442f. Its figures come from run e2; the rel
 ``make signoff`` from an empty build folder at that commit, rebuilt run e2's layout bit for bit and
 signed it off again.
 
+Release 1.1, in progress, keeps the RTL, the outline, the pins and the power grid, and rebuilds
+the clock tree and everything after it (specification, Clock tree and Vt). For the top, the
+netlist, the SPEF, the GDS, the Liberty views and the SDC change, and the top must take the
+Liberty views and the SDC again, with the new clock arrival that they carry. The LEF abstract
+does not change: flow/views/abstract.py reads only the die, the pins, the M8 and M9 straps and
+the reserved-track blockages, and it writes the same file from release 1.0's placed database and
+from release 1.1's (runs/, runs n1 to n3). Until release 1.1 is signed off, the figures below are
+release 1.0's.
+
 Views
 =====
 

@@ -95,7 +95,10 @@ the same number of endpoints (4,005 and 4,205); the cause is not traced. Counted
 n1's tree stage left 3,986 cells named hold* and n2's 3,763, so RSZ-0032's counts and the cells
 that remain differ, and the comparison with release 1.0 rests on RSZ-0032 alone.
 
-The LEF abstract written by flow/views/abstract.py from run n3's placed and globally routed
-databases is the same file (MD5 dbf9c1da4886da05552e99f6bc46052a), and 2_floorplan.odb is bit for
-bit release 1.0's (rebuilt here at 31f442f). The abstract reads only the die, the pins, the M8 and
-M9 straps and the reserved-track blockages, which the tree stage does not change.
+The LEF abstract reads only the die, the pins, the M8 and M9 straps and the reserved-track
+blockages, which no stage after placement changes. A clone of release 1.0 (31f442f) rebuilt here
+through placement gives 2_floorplan.odb and 3_place.odb bit for bit equal to run n3's (MD5
+62513852cb1767673fab1119adeeac12 and 1119e48cfb31d9f1f6136d3ab281d26b), and
+flow/views/abstract.py writes the same file from release 1.0's placed database and from run n3's
+placed and globally routed ones (MD5 dbf9c1da4886da05552e99f6bc46052a). Release 1.0's own
+abstract, written from run v1's final database, is not on this machine.
