@@ -8,7 +8,7 @@ RESERVED_COUPLING_INPUT ?= $(SCRIPTS_RESULTS)/6_final.odb
 RESERVED_COUPLING_SDC ?= constraints/limay_pce_func.sdc constraints/limay_pce_shift.sdc
 RESERVED_COUPLING_OUT ?= build/reserved_coupling
 
-.PHONY: xprop vt-mix reserved-tracks reserved-coupling clock-report eco-untouched scripts-test
+.PHONY: xprop vt-mix reserved-tracks reserved-coupling clock-report clock-slew eco-untouched scripts-test
 
 xprop:
 	scripts/xprop_reset.sh
@@ -29,6 +29,14 @@ reserved-coupling:
 
 clock-report:
 	scripts/clock_report.py $(CLOCK_REPORT_INPUT)
+
+# register clock pin slew at TT on the routed database before the ECO, with extracted parasitics
+CLOCK_SLEW_INPUT ?= $(SCRIPTS_RESULTS)/5_route_pre_eco.odb
+clock-slew:
+	CLOCK_SLEW_ODB=$(CLOCK_SLEW_INPUT) CLOCK_SLEW_SDC=constraints/limay_pce_func.sdc \
+	CLOCK_SLEW_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	CLOCK_SLEW_LIBS="$$(for list in TC_NLDM_LIB_FILES ADDITIONAL_LIBS; do $(ORFS) print-$$list | sed -n "s/^$$list: //p"; done)" \
+	openroad -exit -no_splash -threads 4 scripts/clock_slew.tcl
 
 # the nets whose routing the timing ECO changed, against its list of rerouted nets
 ECO_UNTOUCHED_OUT ?= build/eco_untouched

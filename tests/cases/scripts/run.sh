@@ -91,6 +91,18 @@ expect fail eco_untouched_unlisted "changed: n2" \
 expect fail eco_untouched_no_nets "no NETS section" \
   python3 scripts/eco_untouched.py $cases/eco_repeat.log $cases/eco_untouched_after.def $out/eco_untouched_n1.txt
 
+# clock slew at TT on a routed database, against the limit and against a limit of 1 ps
+tt_libs="$(for list in TC_NLDM_LIB_FILES ADDITIONAL_LIBS; do make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
+  DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow FLOW_VARIANT=base print-$list | sed -n "s/^$list: //p"; done)"
+clock_slew() {
+  expect "$1" "clock_slew_$2" "$3" env CLOCK_SLEW_ODB=$databases/coupling_routed.odb CLOCK_SLEW_SDC=$cases/clock_tree.sdc \
+    CLOCK_SLEW_RULES="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/rcx_patterns.rules" CLOCK_SLEW_LIBS="$tt_libs" \
+    CLOCK_SLEW_LIMIT_PS=$4 openroad -exit -no_splash -threads 1 scripts/clock_slew.tcl
+}
+clock_slew pass limit "clock_slew: 15 register clock pins, worst 12.8 ps, 0 over 60 ps" 60
+clock_slew fail tight "clock_slew: 15 register clock pins, worst 12.8 ps, 15 over 1 ps" 1
+expect fail clock_slew_unset "clock_slew: CLOCK_SLEW_ODB is not set" openroad -exit -no_splash scripts/clock_slew.tcl
+
 # clock report
 expect fail clock_arithmetic "clk                8    297.5    250.0    330.0     80.0" \
   python3 scripts/clock_report.py --arrivals $cases/clock_arrivals_pass.txt
