@@ -1,5 +1,5 @@
-Tree stage of release 1.1 through global route (runs n1 to n3)
-===============================================================
+Tree stage of release 1.1 and its closure run (runs n1 to n3)
+=============================================================
 
 Runs n1, n2 and n3 build the tree stage of release 1.1 (flow/clock_tree.tcl, called from
 flow/cts_repair.tcl) and global routing from the same scan database, which this machine (AMD EPYC,
@@ -102,3 +102,68 @@ through placement gives 2_floorplan.odb and 3_place.odb bit for bit equal to run
 flow/views/abstract.py writes the same file from release 1.0's placed database and from run n3's
 placed and globally routed ones (MD5 dbf9c1da4886da05552e99f6bc46052a). Release 1.0's own
 abstract, written from run v1's final database, is not on this machine.
+
+Detailed routing (run n3)
+-------------------------
+
+``make route`` at cb2f0d6 on run n3's global route, 14 threads, beside other work on the machine
+for its first hour: 2 h 18 min, of which the router took 2 h 16 min, with a peak of 33.1 GB.
+Clean after seven iterations, with 589,305 um of wire (release 1.0: 597,809 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - elapsed
+   * - 0
+     - 19,319
+     - 48 min 42 s
+   * - 1
+     - 1,476
+     - 58 min 58 s
+   * - 2
+     - 799
+     - 14 min 52 s
+   * - 3
+     - 8
+     - 6 min 20 s
+   * - 4, 5 (guide tiles)
+     - 2, 2
+     - 2 min 54 s, 2 min 44 s
+   * - 6 (stubborn tiles)
+     - 0
+     - 1 min 52 s
+
+On the routed database before the ECO, ``make clock-slew`` (TT, OpenRCX parasitics, no track
+wires) reads 28.2 ps as the worst of 13,632 register clock pins, none over 60 ps (release 1.0's
+route, run r6: 80.8 ps at 12 pins). The ECO's clock guard found no clock net over 62 ps at SS with
+the coupled parasitics (FLW-0983), so it edited nothing.
+
+Timing ECO (run n3, unfinished at this record)
+----------------------------------------------
+
+``make eco`` at 4df238b in the work folder, started with ``env -i`` and only PATH, an empty HOME
+and FLOW_HOME, 14 threads, from 21:42. The ECO repairs hold to 12 ps against the coupled
+parasitics (release 1.0: 8 ps) and routes in stepped passes (flow/eco.tcl). Its lines::
+
+    [INFO FLW-0972] before the ECO: slow {max 12.147283179331225 min 15.31358373441094} fast {max 209.94594951417866 min -7.074035801579726}
+    [INFO FLW-0976] 3 pins over their slew limit
+    [INFO FLW-0983] 0 clock nets drive register clock pins over 62 ps
+    [INFO RSZ-0038] Inserted 7 buffers in 7 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 1432 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 727 hold buffers.
+    [INFO FLW-0974] 1335 cells added or resized, 2650 nets rerouted
+    [INFO DRT-0199]   Number of violations = 570.
+    [INFO DRT-0267] cpu time = 05:27:11, elapsed time = 00:26:04, memory = 14722.91 (MB), peak = 23637.07 (MB)
+
+The pass for the nets without wires, with workers of 21 gcells, took 26 min 4 s and 23.6 GB
+(release 1.0's first iteration: 52 min and 36.2 GB for 630 nets), and left 570 violations. The
+first marker pass, with workers of 7 gcells, then also worked through the whole die: 10% in
+3 min 51 s and 30% in 10 min 51 s, at 34.3 GB. So the stepped passes halve the first
+iteration, but a marker pass is not confined to the workers with markers in this router, and the
+ECO's routing stays far over 30 minutes. The ECO's end, its final stage and sign-off, the check
+of untouched nets and the repeat from a second clone were still to come when this record was
+written.

@@ -72,16 +72,19 @@ The block is signed off and released as 1.0 at commit 31f442f: one `make signoff
 build folder in a fresh clone (run v1) gives SIGNOFF PASS with an empty signoff/pending and every
 own script passing (scan flush, four-state reset, Vt mix, reserved tracks, floorplan targets, clock
 report, reserved-track coupling, views), at the frozen outline, and the release bars pass on its
-database. The commits after 31f442f change documents only.
+database. Release 1.0 stays buildable at 31f442f; the commits after it change the flow from the
+clock tree on for release 1.1.
 
 Release 1.1 is in progress from commit cb2f0d6 on: the same RTL, outline, pins and grid, with the
-clock tree built right in its own stage and an ECO that routes only its nets (runs/, run c1 and
-run n3). The tree stage now puts a BUFx24 root buffer beside the clk port, moves registers off
-the tap nets and leaf buffers to their registers, makes every clk tree cell SLVT and brings each
-gated branch within 12 ps of the ungated registers' mean arrival (specification, Clock tree and
-Vt). Run n3 is this flow from the scan database: at global route overflow 0, slow WNS +0.1 ps,
-TNS 0, hold +24.2 ps slow and +10.0 ps fast, 79,258 cells. Its detailed route, ECO and sign-off,
-and the release run, are not done yet, so the targets below are still release 1.0's.
+clock tree built right in its own stage and an ECO that should route only its nets (runs/, runs c1
+and n1 to n3). The tree stage now puts a BUFx24 root buffer beside the clk port, moves registers
+off the tap nets and leaf buffers to their registers, makes every clk tree cell SLVT and brings
+each gated branch within 12 ps of the ungated registers' mean arrival (specification, Clock tree
+and Vt). Run n3 is this flow from the scan database: at global route overflow 0, slow WNS +0.1
+ps, TNS 0, hold +24.2 ps slow and +10.0 ps fast, 79,258 cells; detailed routing clean in 2 h 16
+min (589,305 um); before the ECO the worst register clock pin slew at TT is 28.2 ps (limit 60),
+and the ECO's clock guard finds nothing to edit. Run n3's ECO, final stage, sign-off and the
+release run are not done yet, so the targets above are still release 1.0's.
 
 Closed: the specification, the interface document, the integration notes and the review table;
 the reference model; the full RTL with its top-level bench, which passes all eleven runs; mutants
@@ -111,11 +114,26 @@ Open:
   holds +3.6 ps at FF. The sign-off command's notes on closing (asap7, at 20,000 cells and more)
   report hold inside a block 4 to 6 ps worse in flat timing than alone, which is more than this
   margin; the block has not been timed flat inside a top.
-- The clock tree's two faults that the ECO mends (leaf buffers of small gated trees at the tree's
-  taps, 25 um from their registers; single registers hung on tap nets, which the global router
-  then routes as leaves on M2 and M3) are mended on the routed database, not in the tree's stage.
+- Release 1.1's tree stage (cb2f0d6) mends the tree's two faults itself (leaf buffers of small
+  gated trees at the tree's taps; single registers hung on tap nets), and run n3's routed block
+  reads 28.2 ps of clock slew at TT before the ECO. Its sign-off is not run yet, so insertion (the
+  tree's estimates give 363 ps with M5 clock wires and 412 ps with the platform's clock wire
+  resistance, against the plan's 300 ps at sign-off) and skew (58 and 95 ps against 60 ps) are
+  not yet measured on extracted parasitics. Hold repair at the tree stage reports 2,262 hold
+  buffers against release 1.0's 2,333.
 - The ECO's detailed routing takes 1 h 48 min for 630 nets (run v1), because the router works over
-  the whole die in its first two iterations, and needs 36.2 GB at 14 threads.
+  the whole die in its first two iterations, and needs 36.2 GB at 14 threads. The router keeps
+  every wire on a routed database and routes only nets without one, but it visits every worker
+  (ORFS's asap7 gcd, and the router's sources). The ECO now steps the router: one pass for the
+  nets without wires with workers of 21 gcells (run n3: 26 min, 23.6 GB, 2,650 nets, 570
+  violations), then passes meant for the workers with markers. On run n3 the first such pass
+  also worked through the whole die, so the ECO stays far over the 30 minutes aimed at; its end
+  was not reached when this README was written.
+- The ECO's hold repair to 12 ps inserted 727 hold buffers on run n3 (release 1.0: 114 to 8 ps).
+- Not yet run for release 1.1: the repeat of the ECO from a second clone with a clean environment
+  (scripts/eco_repeat.sh), the check that the ECO changed only the nets that it lists
+  (make eco-untouched), the hold margins of at least +6 ps alone and in the coupling run, and the
+  comparison of the final abstract with release 1.0's.
 - Detailed routing takes 2 h 22 min on 14 threads alone (run v1), with a peak of 33.3 GB; the whole
   `make signoff` takes 5 h 42 min.
 - Power is 88.3 mW at the workload, against the specification's estimate of 55 mW. The sign-off
@@ -126,8 +144,8 @@ Open:
 - The block is 59% over the requirements' cell count (79,539 routed cells against about 50,000);
   the plan is corrected by group to the trial synthesis (specification, Planned size). Area
   recovery in mapping and control is not done.
-- clk insertion is 367 ps at SS against the specification's aim of about 300 ps, as derived in
-  the specification (Clock tree and Vt).
+- Release 1.0's clk insertion is 367 ps at SS against the specification's aim of 300 ps, as
+  derived in the specification (Clock tree and Vt).
 - With the sign-off command's second mutant draw (--seed 2), one mutant survives:
   u_cache.u_feat_even.ce stuck at 1 (29 of 30 caught and 20 of 20 in control, one proved
   equivalent in each draw). No port shows it, and the sign-off command fails a bench that reaches
