@@ -162,7 +162,7 @@ parasitics (release 1.0: 8 ps) and routes in stepped passes (flow/eco.tcl). Its 
 The pass for the nets without wires, with workers of 21 gcells, took 26 min 4 s and 23.6 GB
 (release 1.0's first iteration: 52 min and 36.2 GB for 630 nets), and left 570 violations. The
 first marker pass, with workers of 7 gcells, then also worked through the whole die: 10% in
-3 min 51 s and 30% in 10 min 51 s, at 34.3 GB. So the stepped passes halve the first
+3 min 51 s, 30% in 10 min 51 s and 70% in 28 min 33 s, at 34.6 GB. So the stepped passes halve the first
 iteration, but a marker pass is not confined to the workers with markers in this router, and the
 ECO's routing stays far over 30 minutes. The ECO's end, its final stage and sign-off, the check
 of untouched nets and the repeat from a second clone were still to come when this record was
