@@ -3,8 +3,9 @@
 # reserved M7 track doubled for late and dropped for early analysis), repairs register clock pins
 # over the clock slew limit (flow/eco_clock.tcl), then slew, setup and hold with the cells in
 # place, legalizes only new, resized and moved cells, reroutes only the nets whose pins were
-# added, resized, moved or reconnected, and writes 5_route.odb. Nothing here may extract
-# parasitics, which drops the router's patches.
+# added, resized, moved or reconnected, and writes 5_4_eco_edit.odb, whose nets
+# flow/eco_route.tcl routes. Nothing here may extract parasitics, which drops the router's
+# patches.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -153,65 +154,5 @@ close $listing
 global_route -end_incremental
 
 global_connect
-set_propagated_clock [all_clocks]
-# the router's settings of the flow's detailed routing step
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-
-# On a routed database the router keeps every wire and routes only the nets without one, but its
-# first two iterations still visit every worker of the die: run v1's ECO spent 52 and 54 min on
-# them for 630 nets. Its passes are therefore stepped here: one pass for the nets without wires,
-# with workers three times the usual size, then passes that visit only the workers with markers.
-# Each step's arguments are the worker size and offset, maze iterations, the DRC, marker and
-# fixed-shape costs, the cost decay, the rip-up mode (3 for unrouted nets, 0 for markers) and
-# whether to follow the guides, as in the router's own schedule.
-proc eco_route {arguments} {
-  detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$arguments -verbose 1
-  drt::step_dr 21 0 3 8 0 8 0.95 3 1
-  foreach step {{7 0 8 8 32 16 0.95 0 0} {7 -1 8 8 32 16 0.95 0 0} {7 -2 8 8 32 16 0.95 0 0}
-                {7 -3 8 8 32 16 0.95 0 0} {7 0 8 16 32 24 0.95 0 0} {7 -1 8 16 32 24 0.95 0 0}
-                {7 -2 8 32 32 32 0.95 0 0} {7 -3 8 32 32 80 0.95 0 0}} {
-    if {[detailed_route_num_drvs] == 0} {
-      break
-    }
-    drt::step_dr {*}$step
-  }
-  drt::step_end
-  if {[detailed_route_num_drvs] > 0} {
-    utl::error FLW 987 "[detailed_route_num_drvs] routing violations left after the ECO's routing"
-  }
-}
-set block [ord::get_db_block]
-for {set attempt 1} {[catch {tee -variable route_log [list eco_route $route_args]} message]} {incr attempt} {
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || ![llength $pins]} {
-    utl::error FLW 977 "detailed routing of the ECO failed: $message"
-  }
-  foreach {- pin} $pins {
-    set pin [string map {\\ {}} $pin]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 978 "DRT-1231 names $pin, which is not a connected pin"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    set listing [open $::env(REPORTS_DIR)/5_eco_rerouted.txt a]
-    puts $listing [[$iterm getNet] getName]
-    close $listing
-  }
-  utl::info FLW 979 "[expr {[llength $pins] / 2}] pins without access, their nets are routed again"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-utl::info FLW 975 "ECO written to 5_route.odb, the routed database before it is 5_route_pre_eco.odb"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+utl::info FLW 970 "ECO edits written to 5_4_eco_edit.odb; flow/eco_route.tcl routes them"

@@ -83,11 +83,13 @@ route:
 
 # Timing ECO on the routed database (flow/eco.tcl), from the route's own copy, so that it can be
 # run again: parasitics with a wire on every reserved M7 track, extracted in a session of their
-# own (flow/eco_extract.tcl), then the repair and its routing.
+# own (flow/eco_extract.tcl), then the repair (flow/eco.tcl, 5_4_eco_edit.odb) and its routing
+# (flow/eco_route.tcl, 5_route.odb), each from the database of the step before.
 eco:
 	test -f $(FLOW_RESULTS)/5_route_pre_eco.odb
 	$(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 
 # fill, final netlist and DEF, extraction and GDS
 final:

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Compares two runs of the timing ECO: the ECO's own lines (FLW, RSZ and the router's violation
-# counts) in their logs, and the MD5 sums of the databases that they wrote.
+# counts) in the logs of its edit and routing steps, and the MD5 sums of the databases that they
+# wrote.
 # usage: eco_repeat.sh WORK_A WORK_B, each a FLOW_WORK folder after `make eco`
 set -uo pipefail
 
@@ -16,7 +17,8 @@ lines() {
 
 failed=0
 for run in "$1" "$2"; do
-  for file in logs/asap7/limay_pce/base/5_4_eco.log results/asap7/limay_pce/base/5_route.odb; do
+  for file in logs/asap7/limay_pce/base/5_4_eco.log logs/asap7/limay_pce/base/5_5_eco_route.log \
+              results/asap7/limay_pce/base/5_4_eco_edit.odb results/asap7/limay_pce/base/5_route.odb; do
     if [ ! -s "$run/$file" ]; then
       echo "eco_repeat: missing $run/$file"
       exit 1
@@ -24,8 +26,8 @@ for run in "$1" "$2"; do
   done
 done
 
-a=$(lines "$1/logs/asap7/limay_pce/base/5_4_eco.log")
-b=$(lines "$2/logs/asap7/limay_pce/base/5_4_eco.log")
+a=$(cat "$1"/logs/asap7/limay_pce/base/{5_4_eco,5_5_eco_route}.log | lines -)
+b=$(cat "$2"/logs/asap7/limay_pce/base/{5_4_eco,5_5_eco_route}.log | lines -)
 if [ -z "$a" ] || [ -z "$b" ]; then
   echo "eco_repeat: no ECO lines in a log"
   exit 1
@@ -38,7 +40,7 @@ else
   echo "eco_repeat: $(echo "$a" | wc -l) ECO lines equal"
 fi
 
-for file in 5_route.odb; do
+for file in 5_4_eco_edit.odb 5_route.odb; do
   sum_a=$(md5sum < "$1/results/asap7/limay_pce/base/$file" | cut -d' ' -f1)
   sum_b=$(md5sum < "$2/results/asap7/limay_pce/base/$file" | cut -d' ' -f1)
   if [ "$sum_a" != "$sum_b" ]; then

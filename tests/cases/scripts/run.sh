@@ -70,12 +70,14 @@ rm -rf "$repeat"
 for run in a b lines database; do
   mkdir -p "$repeat/$run/logs/asap7/limay_pce/base" "$repeat/$run/results/asap7/limay_pce/base"
   cp $cases/eco_repeat.log "$repeat/$run/logs/asap7/limay_pce/base/5_4_eco.log"
+  grep DRT-0199 $cases/eco_repeat.log > "$repeat/$run/logs/asap7/limay_pce/base/5_5_eco_route.log"
+  echo "edited database" > "$repeat/$run/results/asap7/limay_pce/base/5_4_eco_edit.odb"
   echo "routed database" > "$repeat/$run/results/asap7/limay_pce/base/5_route.odb"
 done
 sed -i 's/Inserted 114 hold buffers/Inserted 115 hold buffers/' "$repeat/lines/logs/asap7/limay_pce/base/5_4_eco.log"
 sed -i 's/cpu time = 00:52:09/cpu time = 01:48:10/' "$repeat/b/logs/asap7/limay_pce/base/5_4_eco.log"
 echo "another routed database" > "$repeat/database/results/asap7/limay_pce/base/5_route.odb"
-expect pass eco_repeat_equal "eco_repeat: 9 ECO lines equal" scripts/eco_repeat.sh "$repeat/a" "$repeat/b"
+expect pass eco_repeat_equal "eco_repeat: 11 ECO lines equal" scripts/eco_repeat.sh "$repeat/a" "$repeat/b"
 expect fail eco_repeat_lines "> [INFO RSZ-0032] Inserted 115 hold buffers." scripts/eco_repeat.sh "$repeat/a" "$repeat/lines"
 expect fail eco_repeat_database "eco_repeat: 5_route.odb differs" scripts/eco_repeat.sh "$repeat/a" "$repeat/database"
 expect fail eco_repeat_missing "eco_repeat: missing $repeat/none/logs/asap7/limay_pce/base/5_4_eco.log" \

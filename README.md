@@ -172,7 +172,7 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 | `make bench` | `signoff run signoff/limay_pce.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow into build/flow |
 | `make scan`, `make cts`, `make grt`, `make route` | the later stages, each from the previous stage's database |
-| `make eco`, `make final` | timing ECO on the routed database against the reserved-track coupling parasitics, with clock slew repair (flow/eco_extract.tcl, flow/eco.tcl, flow/eco_clock.tcl), then fill, final netlist, extraction and GDS |
+| `make eco`, `make final` | timing ECO on the routed database against the reserved-track coupling parasitics, with clock slew repair (flow/eco_extract.tcl, flow/eco.tcl and flow/eco_clock.tcl write 5_4_eco_edit.odb; flow/eco_route.tcl routes it into 5_route.odb), then fill, final netlist, extraction and GDS |
 | `make views` | hand-off views into build/views and their check (integration notes, Views) |
 | `make flow-all` | every stage from synthesis to GDS, the ECO included |
 | `make signoff` | `make flow-all`, then `make signoff-checks` (outside CI) |
@@ -182,7 +182,7 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 | `make reserved-coupling` | timing of 6_final.odb with a switching M7 wire on every reserved track (specification, Sign-off), in both modes at the flow's slow and fast corners beside the block's own figures. Track couplings count twice in late analysis and not at all in early analysis. It fails on a negative slack. Parasitics, logs and the coupled nets are written to build/reserved_coupling. |
 | `bash tests/cases/scripts/coupling_gcd.sh` | the same run on ORFS's asap7 gcd, routed with the reserved-track blockages (about 3 min, outside CI). It passes at a relaxed clock and fails at one where only the track coupling makes the slack negative. |
 | `python3 scripts/count_cells.py` | cells by unit against the plan's estimate |
-| `scripts/eco_repeat.sh WORK_A WORK_B` | compares two runs of `make eco` (their FLOW_WORK folders): the ECO's own lines and the MD5 sum of 5_route.odb |
+| `scripts/eco_repeat.sh WORK_A WORK_B` | compares two runs of `make eco` (their FLOW_WORK folders): the ECO's own lines in the logs of its edit and routing steps, and the MD5 sums of 5_4_eco_edit.odb and 5_route.odb |
 
 The flow needs only `PATH` (with the tools above) and `FLOW_HOME`; the sign-off command finds its
 kits itself. A run started with `env -i PATH="$PATH" HOME="$(mktemp -d)" FLOW_HOME=/opt/orfs/flow`
