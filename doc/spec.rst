@@ -764,9 +764,14 @@ sign-off's figures. The top balances against the arrival that the Liberty
 views carry.
 
 LVT is the base threshold for flops and logic. The clk tree's buffers, inverters and clock gates
-are SLVT, which takes about 14% off the insertion for the leakage of about 1,900 cells (run c1).
-Otherwise SLVT is used only by timing repair, and it stays at or below 25% of the cells. RVT is
-allowed for leakage recovery. A project script counts the mix in the final netlist.
+above its leaves are SLVT, which takes about 14% off the insertion (run c1, every tree cell
+SLVT). The leaf drivers stay LVT: they are three quarters of the tree's cells and carry most of its
+internal power, which SLVT raises by about a quarter, while their own stage is a small part of the
+insertion. With every tree cell SLVT (run n3) the tree drew 16.3 mW at TT and the VDD drop
+reached 3.026% against the 3% limit; with run n3's leaf drivers LVT the tree draws 13.9 mW and
+the mean register clock arrival at TT rises by 3 ps. Otherwise SLVT is used only by timing
+repair, and it stays at or below 25% of the cells. RVT is allowed for leakage recovery. A
+project script counts the mix in the final netlist.
 
 
 Sign-off names and figures

@@ -373,13 +373,19 @@ proc clock_tree::balance {port delay_master tolerance_ps raise rounds} {
 }
 
 
-# clock cells of a network to another threshold flavour, which shares their footprint and pins
+# clock cells of a network to another threshold flavour, which shares their footprint and pins;
+# the drivers of leaf nets keep theirs
 proc clock_tree::swap_vt {port flavour} {
   set db [ord::get_db]
   set swapped 0
+  set leaves 0
   foreach net [nets $port] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
+      continue
+    }
+    if {[llength [leaf_registers $net]]} {
+      incr leaves
       continue
     }
     set inst [$driver getInst]
@@ -396,6 +402,6 @@ proc clock_tree::swap_vt {port flavour} {
       incr swapped
     }
   }
-  utl::info FLW 996 "$swapped cells of the $port tree swapped to ${flavour}VT"
+  utl::info FLW 996 "$swapped cells of the $port tree swapped to ${flavour}VT, $leaves leaf drivers kept"
   return $swapped
 }

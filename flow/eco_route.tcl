@@ -17,17 +17,23 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 # only the nets without one. Its first two iterations still reach every worker: a worker is
 # skipped only when it holds neither a net to route (first iteration) nor a marker, and the router
 # counts one marker in every worker of its iterations 0 and 1 (FlexDRWorker::initMarkers; the
-# per-worker lines of run n3's ECO read prev_#DRVs 1 in all 2,332 workers of iteration 1). Run
-# v1's ECO spent 52 and 54 min on them for 630 nets. Its passes are therefore stepped here: one
-# pass for the nets without wires, with workers three times the usual size, then marker passes,
-# of which the router skips markerless workers from the third iteration on. Each step's
-# arguments are the worker size and offset, maze iterations, the DRC, marker and fixed-shape
-# costs, the cost decay, the rip-up mode (3 for unrouted nets, 0 for markers) and whether to
-# follow the guides, as in the router's own schedule.
+# per-worker lines of run n3's ECO read prev_#DRVs 1 in all 2,430 workers of iteration 1). Run
+# v1's ECO spent 52 and 54 min on them for 630 nets. Run n3's first pass (unrouted nets, workers of
+# 21 gcells) took 26 to 30 min and left 570 markers, 486 of them within 0.6 um of its workers' edges,
+# where a net crossing the edge is routed from both sides; its second pass with workers of 7 gcells
+# then spent 70% of its 45 min in the 1,893 of 2,430 workers without a marker. The passes are
+# therefore: one for the nets without wires, with workers of 21 gcells; the second, which reaches
+# every worker anyway, with the same size shifted by half a worker, so that the first pass's edge
+# markers lie inside its workers; then passes of 7 gcells, in which the router skips the workers
+# without markers (or, with few markers left, works only around them). Each step's arguments are
+# the worker size and offset, maze iterations, the DRC, marker and fixed-shape costs, the cost
+# decay, the rip-up mode (3 for unrouted nets, 0 for markers) and whether to follow the guides, as
+# in the router's own schedule.
 proc eco_route {arguments} {
   detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$arguments -verbose 1
   drt::step_dr 21 0 3 8 0 8 0.95 3 1
-  foreach step {{7 0 8 8 32 16 0.95 0 0} {7 -1 8 8 32 16 0.95 0 0} {7 -2 8 8 32 16 0.95 0 0}
+  foreach step {{21 -10 8 8 32 16 0.95 0 0}
+                {7 0 8 8 32 16 0.95 0 0} {7 -1 8 8 32 16 0.95 0 0} {7 -2 8 8 32 16 0.95 0 0}
                 {7 -3 8 8 32 16 0.95 0 0} {7 0 8 16 32 24 0.95 0 0} {7 -1 8 16 32 24 0.95 0 0}
                 {7 -2 8 32 32 32 0.95 0 0} {7 -3 8 32 32 80 0.95 0 0}} {
     if {[detailed_route_num_drvs] == 0} {
