@@ -209,6 +209,15 @@ at both corners once a clock tree exists.
      - 0
      - not routed
      - 79,258 cells
+   * - n3
+     - f970b94
+     - detailed route, ECO, final stage, sign-off: SIGNOFF FAIL on the VDD drop (3.026%)
+     - +19.2 (sign-off)
+     - 0
+     - +26.3 SS, +11.0 FF (sign-off)
+     - 0
+     - clean
+     - 80,584 cells
 
 Release 1.0
 -----------
@@ -236,5 +245,5 @@ Records
 - Timing ECO against the coupling parasitics, with clock slew repair (run e2).
 - Release run from a clean clone (run v1).
 - Clock tree trials for release 1.1 (run c1).
-- Tree stage of release 1.1 through global route (runs n1 to n3).
+- Tree stage of release 1.1 and its closure run (runs n1 to n3).
 - RTL freeze.

@@ -140,8 +140,8 @@ wires) reads 28.2 ps as the worst of 13,632 register clock pins, none over 60 ps
 route, run r6: 80.8 ps at 12 pins). The ECO's clock guard found no clock net over 62 ps at SS with
 the coupled parasitics (FLW-0983), so it edited nothing.
 
-Timing ECO (run n3, unfinished at this record)
-----------------------------------------------
+Timing ECO (run n3)
+-------------------
 
 ``make eco`` at 4df238b in the work folder, started with ``env -i`` and only PATH, an empty HOME
 and FLOW_HOME, 14 threads, from 21:42. The ECO repairs hold to 12 ps against the coupled
@@ -161,9 +161,128 @@ parasitics (release 1.0: 8 ps) and routes in stepped passes (flow/eco.tcl). Its 
 
 The pass for the nets without wires, with workers of 21 gcells, took 26 min 4 s and 23.6 GB
 (release 1.0's first iteration: 52 min and 36.2 GB for 630 nets), and left 570 violations. The
-first marker pass, with workers of 7 gcells, then also worked through the whole die: 10% in
-3 min 51 s, 30% in 10 min 51 s and 70% in 28 min 33 s, at 34.6 GB. So the stepped passes halve the first
-iteration, but a marker pass is not confined to the workers with markers in this router, and the
-ECO's routing stays far over 30 minutes. The ECO's end, its final stage and sign-off, the check
-of untouched nets and the repeat from a second clone were still to come when this record was
-written.
+first marker pass, with workers of 7 gcells, then also worked through the whole die.
+
+The run was repeated at f970b94, where the ECO is split into an edit step (flow/eco.tcl, which
+writes 5_4_eco_edit.odb) and a routing step (flow/eco_route.tcl, which writes 5_route.odb), in
+the same work folder with ``env -i`` as above, alone on the machine after its first hour. Its
+edit step printed the same FLW and RSZ lines as above, to the last digit, in 4 min 15 s at
+4.4 GB. Its routing step took 1 h 22 min wall at a peak of 33.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration (worker size)
+     - violations
+     - elapsed
+   * - 0 (21 gcells, nets without wires)
+     - 570
+     - 30 min 7 s
+   * - 1 (7 gcells, markers)
+     - 217
+     - 45 min 32 s
+   * - 2 (7 gcells, offset 1)
+     - 0
+     - 5 min 39 s
+
+591,643 um of wire after the ECO, 153,805 fill cells. MD5 of 5_4_eco_edit.odb
+19f5741a4227f095d3e0bfffa9c43534 and of 5_route.odb 263890d4145ec63de82d590320465975.
+
+Why the first two passes reach every worker, from the router's per-worker lines (``-verbose 1``
+in a debug wrapper of the routing step, not committed): in iteration 1 every one of the 2,430
+workers printed prev_#DRVs 1, also the 1,893 that hold no marker, and those markerless workers took
+70% of the iteration's 45 min. The router's FlexDRWorker::initMarkers counts one marker in every
+worker of iterations 0 and 1, so it skips none; from iteration 2 on it skips the workers without
+a marker (iteration 2 took 5 min 39 s). Of the 570 markers that iteration 0 left (report
+5_eco_drc.rpt-0.rpt), 486 lie within 0.6 um of a worker edge, where a net that crosses the edge is
+routed from both sides. Commit 2cd84ab therefore runs iteration 1 with workers of 21 gcells
+shifted by half a worker, so that those markers lie inside its workers, before the 7-gcell
+marker passes (flow/eco_route.tcl). A first trial of that schedule (run C, on the same
+5_route_pre_eco.odb, partly beside the sign-off) repeated iteration 0 at 570 violations in
+37 min 6 s and was cut off by a machine restart during iteration 1, so the schedule's time is not
+measured on run n3.
+
+Untouched nets (``make eco-untouched``): FAIL. 2,402 nets outside the ECO's list changed: 510 with
+other wires (34 of them clock nets), which the router's marker passes ripped up and rerouted as
+neighbours of markers, and 1,892 clock nets of the non-default rule whose shapes are equal and
+whose only change is the TAPER flag that the router writes again on their wires. The ECO routes its
+own nets first, but the router's repair of markers is not confined to them.
+
+Final stage and sign-off (run n3)
+---------------------------------
+
+``make final`` took 3 min 44 s (3.5 GB). ``make signoff-checks`` with SIGNOFF_CORES=11 took about
+25 min. The own scripts: scan flush, four-state reset, Vt mix, reserved tracks, floorplan
+targets, reserved-track coupling and views pass; the clock report fails on insertion and skew.
+The sign-off command: SIGNOFF FAIL, 27 checks passed, ir failed: VDD drop 3.026% (21.2 mV, at
+u_scatter.u_psum_bank1_hi.u_macro, 198.364, 32.304 um) against the 3% limit; VSS 2.21%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (v1)
+     - n3
+   * - setup, func SS / TT / FF
+     - +15.0 ps at SS
+     - +19.2 / +157.5 / +214.3 ps
+   * - hold, SS / TT / FF (func and shift equal)
+     - +19.4 / +13.8 / +3.6 ps
+     - +26.3 / +18.5 / +11.0 ps
+   * - reserved-track coupling: func setup SS; hold SS, FF (worst of block and port paths)
+     - +3.8; +10.7, +0.1 ps
+     - +10.91; +22.92, +7.13 ps (shift hold at FF +11.17)
+   * - clk insertion at SS (sign-off clock_latency)
+     - 367 ps
+     - 312.4 ps
+   * - clk skew at SS (sign-off clock_skew)
+     - 102 ps
+     - 59.6 ps
+   * - own clock report: mean, skew
+     - 392 ps, 102 ps
+     - 334.1 ps, 63.0 ps
+   * - own clock report: port registers against the mean (west, east, south)
+     - +20.3 / -12.3, +7.9 / -14.3, +4.7 / -4.4 ps
+     - +11.0 / -9.7, +5.6 / -12.1, +3.7 / -2.7 ps
+   * - sign-off port skew (limit 45.45 ps)
+     - 24.1 ps
+     - 11.1 ps
+   * - clock slew at TT, worst of 13,623 register clock pins
+     - 41.4 ps
+     - 48.6 ps, none over 60
+   * - hold buffers: tree stage, global route, ECO (RSZ-0032)
+     - 2,333, (none reported), 114
+     - 2,262, 309, 727
+   * - power (workload at 909 ps): total, macros, clock, leakage
+     - 88.3 mW, 55.1 mW
+     - 91.0, 55.06, 14.97, 1.35 mW
+   * - static IR drop VDD / VSS
+     - 2.97% / 2.18%
+     - 3.026% (fail) / 2.21%
+   * - placed cells, logic, cell area, utilization
+     - 79,539 routed cells
+     - 80,584, 67,602, 11,948.3 um2, 52.6%
+   * - SLVT share
+     - 1.0%
+     - 2,647 cells, 3.28%
+   * - LEF abstract MD5
+     - dbf9c1da4886da05552e99f6bc46052a (rebuilt from 1.0's placed database)
+     - dbf9c1da4886da05552e99f6bc46052a
+
+DRC, LVS, routing, equivalence (6/6), rtl (6/6), crossings (7/7), structure, gate simulation
+(22/22), mutants (30/30, 20/20) and coverage (99.1% lines, 99.2% branches) pass.
+
+The clock report's 63.0 ps skew comes from six registers, u_mapper.u_merge.out_tag[11] to [16],
+behind the g_stage[3] gate, at 366.9 to 369.4 ps, against the earliest, u_array.row[1].slices, at
+306.4 ps; without those six the skew is 53.6 ps.
+
+Cause of the IR failure, from the drop analysis's inputs (what-if runs of the same analysis on
+the final database with scaled instance power, scripts not committed): the 1,842 SLVT cells of the
+clock tree carry 14.49 mW of the 78.2 mW in the drop map. Scaling the clock cells' power by 0.8
+gives 2.97%, by 0.6 gives 2.91%. The 1,397 leaf drivers are three quarters of the tree's cells;
+their LVT versions draw 0.80 of the SLVT power (report_power at default activity: clock group
+16.3 mW to 13.9 mW, mean register clock arrival at TT 259.3 to 262.3 ps, the latest +5.0 ps), and
+the analysis with only the leaf drivers scaled so reads 2.98%. Commit 2cd84ab keeps the leaf
+drivers LVT (flow/clock_tree.tcl, swap_vt). The margin is 0.02 points in the what-if, so the
+next full run decides it.

@@ -78,13 +78,17 @@ clock tree on for release 1.1.
 Release 1.1 is in progress from commit cb2f0d6 on: the same RTL, outline, pins and grid, with the
 clock tree built right in its own stage and an ECO that should route only its nets (runs/, runs c1
 and n1 to n3). The tree stage now puts a BUFx24 root buffer beside the clk port, moves registers
-off the tap nets and leaf buffers to their registers, makes every clk tree cell SLVT and brings
-each gated branch within 12 ps of the ungated registers' mean arrival (specification, Clock tree
-and Vt). Run n3 is this flow from the scan database: at global route overflow 0, slow WNS +0.1
-ps, TNS 0, hold +24.2 ps slow and +10.0 ps fast, 79,258 cells; detailed routing clean in 2 h 16
-min (589,305 um); before the ECO the worst register clock pin slew at TT is 28.2 ps (limit 60),
-and the ECO's clock guard finds nothing to edit. Run n3's ECO, final stage, sign-off and the
-release run are not done yet, so the targets above are still release 1.0's.
+off the tap nets and leaf buffers to their registers, makes the clk tree's cells above its leaves
+SLVT and brings each gated branch within 12 ps of the ungated registers' mean arrival
+(specification, Clock tree and Vt). Run n3 (f970b94, every tree cell SLVT) went from the scan
+database through detailed routing, the ECO, the final stage and the whole sign-off: SIGNOFF FAIL,
+27 checks passed, with the VDD drop at 3.026% against 3%; setup +19.2 ps at SS, hold +26.3 /
++18.5 / +11.0 ps at SS / TT / FF, coupling run hold +7.13 ps at FF, clk insertion 312.4 ps and
+skew 59.6 ps at SS in the sign-off, 334.1 ps and 63.0 ps in the own clock report, worst register
+clock slew 48.6 ps at TT, and the LEF abstract equal to release 1.0's (runs/, runs n1 to n3).
+Commit 2cd84ab keeps the tree's leaf drivers LVT, which the drop analysis of run n3's layout puts
+at 2.98%; its run from a fresh clone is the next figure. Until then the targets above are
+release 1.0's.
 
 Closed: the specification, the interface document, the integration notes and the review table;
 the reference model; the full RTL with its top-level bench, which passes all eleven runs; mutants
@@ -114,26 +118,28 @@ Open:
   holds +3.6 ps at FF. The sign-off command's notes on closing (asap7, at 20,000 cells and more)
   report hold inside a block 4 to 6 ps worse in flat timing than alone, which is more than this
   margin; the block has not been timed flat inside a top.
-- Release 1.1's tree stage (cb2f0d6) mends the tree's two faults itself (leaf buffers of small
-  gated trees at the tree's taps; single registers hung on tap nets), and run n3's routed block
-  reads 28.2 ps of clock slew at TT before the ECO. Its sign-off is not run yet, so insertion (the
-  tree's estimates give 363 ps with M5 clock wires and 412 ps with the platform's clock wire
-  resistance, against the plan's 300 ps at sign-off) and skew (58 and 95 ps against 60 ps) are
-  not yet measured on extracted parasitics. Hold repair at the tree stage reports 2,262 hold
-  buffers against release 1.0's 2,333.
-- The ECO's detailed routing takes 1 h 48 min for 630 nets (run v1), because the router works over
-  the whole die in its first two iterations, and needs 36.2 GB at 14 threads. The router keeps
-  every wire on a routed database and routes only nets without one, but it visits every worker
-  (ORFS's asap7 gcd, and the router's sources). The ECO now steps the router: one pass for the
-  nets without wires with workers of 21 gcells (run n3: 26 min, 23.6 GB, 2,650 nets, 570
-  violations), then passes meant for the workers with markers. On run n3 the first such pass
-  also worked through the whole die, so the ECO stays far over the 30 minutes aimed at; its end
-  was not reached when this README was written.
-- The ECO's hold repair to 12 ps inserted 727 hold buffers on run n3 (release 1.0: 114 to 8 ps).
+- Release 1.1's clk insertion and skew: run n3 reads 312.4 ps mean insertion and 59.6 ps skew at
+  SS in the sign-off, and 334.1 ps and 63.0 ps in the own clock report, against 300 ps and 60 ps
+  (specification, Clock tree and Vt). Three attempts are in: a root buffer beside the port with
+  the tree's faults mended, the gated branches balanced, and SLVT tree cells (runs c1, n1 to n3).
+  Six registers behind one gate (u_mapper.u_merge.out_tag[11] to [16]) make the last 9 ps of the
+  own report's skew.
+- Run n3 fails the VDD drop at 3.026% (limit 3%); its tree's 1,842 SLVT cells carry 14.5 mW of
+  the 78.2 mW in the drop map. Commit 2cd84ab keeps the leaf drivers LVT (2.98% in a what-if on
+  run n3's layout); not yet run in full.
+- The ECO's detailed routing: the router counts a marker in every worker of its first two
+  iterations (FlexDRWorker::initMarkers) and so visits the whole die in both, whatever the ECO
+  touched. Run n3's ECO routing took 1 h 22 min (iterations of 30, 46 and 6 min; 33.4 GB), against
+  1 h 48 min in run v1 and the 30 minutes aimed at. Commit 2cd84ab runs the second iteration on
+  workers of 21 gcells shifted by half a worker; its time is not yet measured.
+- The ECO does not route only its own nets: on run n3, make eco-untouched fails with 510 unlisted
+  nets rerouted by the router's marker repair (34 of them clock nets) and 1,892 clock nets whose
+  shapes are equal but whose wires' TAPER flag was written again.
+- Hold buffers in release 1.1 (run n3, RSZ-0032): 2,262 at the tree stage, 309 at global route
+  and 727 in the ECO, which repairs hold to 12 ps against the coupled parasitics, against release
+  1.0's 2,333 and 114.
 - Not yet run for release 1.1: the repeat of the ECO from a second clone with a clean environment
-  (scripts/eco_repeat.sh), the check that the ECO changed only the nets that it lists
-  (make eco-untouched), the hold margins of at least +6 ps alone and in the coupling run, and the
-  comparison of the final abstract with release 1.0's.
+  (scripts/eco_repeat.sh).
 - Detailed routing takes 2 h 22 min on 14 threads alone (run v1), with a peak of 33.3 GB; the whole
   `make signoff` takes 5 h 42 min.
 - Power is 88.3 mW at the workload, against the specification's estimate of 55 mW. The sign-off
