@@ -11,7 +11,7 @@ STRAP_LAYERS = ("M8", "M9")
 
 
 def fail(message):
-    print(f"abstract: {message}")
+    print(f"abstract: {message}", flush=True)
     sys.exit(1)
 
 
@@ -163,7 +163,9 @@ lines.extend(["  END", f"END {block.getName()}", "", "END LIBRARY"])
 
 with open(sys.argv[2], "w") as output:
     output.write("\n".join(lines) + "\n")
+# flushed at once: at the interpreter's exit SWIG prints leak notices into the same log, and one of
+# them cut the unflushed summary line in run v2, so that the views check did not find it
 print(f"abstract: {len(pins)} signal pins, supplies {' '.join(sorted(supplies))} on {' and '.join(STRAP_LAYERS)}, "
       f"{len(tracks)} reserved M7 tracks left open between {len(m7_obstructions)} M7 obstructions "
       f"{um(wire)} um in rule width, {sum(len(rects) for rects in sheets.values())} obstructions on "
-      f"{lower_layers[0].getName()} to {lower_layers[-1].getName()}")
+      f"{lower_layers[0].getName()} to {lower_layers[-1].getName()}", flush=True)
