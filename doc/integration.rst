@@ -254,6 +254,57 @@ registers delivers its input inverted n times; the scan flush simulation uses th
 delivered. Each chain begins and ends on a register clocked near the mean arrival of its clock, so
 that scan_in and scan_out keep the functional port budgets.
 
+Release 1.1 candidate (run v2)
+==============================
+
+Release 1.1 keeps release 1.0's RTL, outline, pins, power grid and LEF abstract: the abstract of
+run v2 is byte for byte release 1.0's (MD5 dbf9c1da4886da05552e99f6bc46052a), so the top's
+floorplan stands. The clock tree, the hold repair and the ECO changed, so the top must take again
+the Liberty views of all three corners, the SDC of both modes, the netlist, the SPEF and the GDS.
+Run v2 (commit 2cd84ab) gives SIGNOFF PASS; release 1.1 is not declared yet (the README says why),
+and the figures below are run v2's.
+
+.. list-table:: clk at the registers, sign-off of run v2 (mean arrival; skew at SS over every
+   clk register)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - clk mean arrival
+     - 317.5 ps
+     - 246.0 ps
+     - 206.5 ps
+   * - ring_clk mean arrival
+     - 139.8 ps
+     - 100.6 ps
+     - 78.2 ps
+   * - clk insertion in the Liberty view, rising edge, min / max
+     - 253.5 / 320.8 ps
+     - 197.1 / 253.1 ps
+     - 166.0 / 215.9 ps
+   * - slowest clock-to-output at the smallest load (mem_rready)
+     - 539.1 ps
+     - 407.0 ps
+     - 332.8 ps
+
+The clk skew is 54.8 ps at SS in the sign-off, and 57.9 ps over the 13,081 clk registers in the
+own clock report on the final SPEF (mean 339.6 ps there). The mean insertion misses the
+specification's 300 ps at SS (Clock tree and Vt); the top balances against the arrival that the
+Liberty views carry. The port registers sit within +13.0 / -10.0 ps (west) and +6.4 / -13.4 ps
+(east) of their edge's mean; the sign-off's port skew is 11.4 ps.
+
+Hold margins of run v2, func and shift alike: +9.2 ps at FF, +18.4 ps at TT and +29.6 ps at SS for
+the block alone; with a switching wire on every reserved M7 track, +6.22 ps at FF and +23.16 ps
+at SS in func mode and +12.00 ps at FF in shift mode. Setup is +22.4 ps at SS alone and +10.35 ps
+with the tracks switching. Every hold margin is at least the +6 ps that the sign-off command's
+closing notes give as the difference between flat timing in a top and the block alone (asap7,
+20,000 cells and more), so flat timing should keep a positive margin; no flat timing of this
+block inside a top has been run.
+
+The block's VDD drop is 2.98% at 88.8 mW against its 3% share (run v2).
+
 What the sign-off leaves to the top
 ===================================
 
@@ -270,8 +321,10 @@ margins, which the top should know:
   at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing than
   alone; if that holds here, the FF margin is used up in flat timing. No flat timing of this
   block inside a top has been run.
-- Release 1.0's timing ECO did not repeat on another machine of the same kind: from the same
-  routed database and the same slacks before repair it estimated one edited clock net at 70.9 ps
-  against 58.2 ps and went on to 254 hold buffers against 114 (the README lists the figures).
-  That run did not reach sign-off. Release 1.0's views come from the run that did (run v1, equal
-  to run e2), and a rebuild elsewhere may not reproduce them bit for bit until the cause is found.
+- Release 1.0's timing ECO did not repeat on another machine of the same kind (an Intel Xeon):
+  from the same routed database and the same slacks before repair it estimated one edited clock
+  net at 70.9 ps against 58.2 ps and went on to 254 hold buffers against 114 (the README lists the
+  figures). That run did not reach sign-off. Release 1.0's views come from the run that did (run
+  v1, equal to run e2). The cause found in the scripts, clock nets taken in the order of their
+  memory addresses, is removed in release 1.1, whose ECO repeats exactly from two clones on this
+  machine (run v2); a rebuild on an Intel machine has not been tried.

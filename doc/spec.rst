@@ -759,9 +759,13 @@ buffers. With LVT cells the mean arrival therefore comes to about 330 to 380 ps,
 which assumed fewer levels and a short port wire. The trials of run c1 took 49 ps out of the
 ungated tree's trunk, but every variant then left gated branches 80 to 130 ps late, because the
 gates' tree could not be shortened alike. SLVT cells shorten every stage alike, so the balance
-holds, and bring the estimate of about 345 ps at sign-off to about 300 ps. The README gives the
-sign-off's figures. The top balances against the arrival that the Liberty
-views carry.
+holds, and bring the estimate of about 345 ps at sign-off to about 300 ps. The sign-off reads less
+gain: run n3 (every tree cell SLVT) gave 312.4 ps at SS and run v2 (leaf drivers LVT) 317.5 ps,
+339.6 ps in the own clock report, so the 300 ps bound is missed after three attempts (a root
+buffer at the port with the tree's faults mended, the gated branches balanced against the
+ungated tree, SLVT tree cells; runs c1, n1 to n3 and v2). The skew bound is met (54.8 ps in run
+v2's sign-off). The README gives the sign-off's figures. The top balances against the arrival
+that the Liberty views carry.
 
 LVT is the base threshold for flops and logic. The clk tree's buffers, inverters and clock gates
 above its leaves are SLVT, which takes about 14% off the insertion (run c1, every tree cell

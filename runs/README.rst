@@ -218,6 +218,15 @@ at both corners once a clock tree exists.
      - 0
      - clean
      - 80,584 cells
+   * - v2
+     - 2cd84ab
+     - make signoff from a fresh clone: SIGNOFF PASS, 28 checks; own clock report fails on the mean insertion, views check on its log
+     - +22.4 (sign-off)
+     - 0
+     - +29.6 SS, +9.2 FF (sign-off)
+     - 0
+     - clean
+     - 80,607 cells
 
 Release 1.0
 -----------
@@ -225,6 +234,15 @@ Release 1.0
 Release 1.0 is commit 31f442f. Its sign-off is run v1: ``make signoff`` in a fresh clone with an
 empty build folder, SIGNOFF PASS with every own script passing, in 5 h 42 min, and the release bars
 (--release) passing on the same database. Its databases equal those of run e2.
+
+Release 1.1
+-----------
+
+Run v2 is ``make signoff`` at 2cd84ab in a fresh clone with an empty build folder and a clean
+environment: SIGNOFF PASS, 28 checks, in 4 h 2 min, and the release bars (--release) pass on its
+database, 29 checks. Two own scripts failed in it (the clock report on the mean insertion bound,
+a listed miss, and the views check on its own log, fixed at 75aa77a), so release 1.1 is not
+declared on it. Its ECO repeats exactly from a second clone (clone B).
 
 Records
 -------
@@ -246,4 +264,6 @@ Records
 - Release run from a clean clone (run v1).
 - Clock tree trials for release 1.1 (run c1).
 - Tree stage of release 1.1 and its closure run (runs n1 to n3).
+- Release candidate run of 1.1 from a clean clone (run v2), with the ECO's repeat from a second
+  clone.
 - RTL freeze.

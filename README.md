@@ -8,54 +8,59 @@ scatter-accumulate unit sums the products into saturating INT32 rows that leave 
 It is hardened as one flat ASAP7 block, `limay_pce`, with nine SRAM macros, for a core clock of
 1.1 GHz at the slow corner. The chip carries sixteen of them.
 
-![limay_pce after detailed routing](runs/route_e2.png)
+![limay_pce after detailed routing](runs/route_v2.png)
 
-The picture is the signed-off block of run e2, which run v1 rebuilt bit for bit (die 212.5 x 177.1 um; signal wires drawn, the grid left
-out): coordinate banks and feature macros on the west, the merge region in the north of the
-centre under a density cap, the weight bank in the north-east and the four partial-sum register
-files in a column on the east edge. Earlier pictures are under runs/.
+The picture is the final layout of run v2, the release candidate of 1.1 (die 212.5 x 177.1 um;
+signal wires drawn, the grid left out): coordinate banks and feature macros on the west, the
+merge region in the north of the centre under a density cap, the weight bank in the north-east and
+the four partial-sum register files in a column on the east edge. Release 1.0's signed-off block
+is runs/route_e2.png; earlier pictures are under runs/.
 
 ## Targets
 
-Figures come from run v1, the release run: `make signoff` at commit 31f442f in a fresh clone with an
-empty build folder, every stage from synthesis to GDS with the timing ECO, then the own scripts
-and the sign-off command in full, 5 h 42 min on this machine (runs/, run v1). It gives SIGNOFF
-PASS, 28 checks passed, with every own script passing; the release bars (--release) pass on its
-database too, 29 checks with the lock. Its databases equal those of run e2 (run r6's closure run
-from an empty build folder, then the ECO at fc389d1) bit for bit, and runs/signoff.csv, recorded
-on run e2, holds its figures. The trial synthesis (run s1) is at aa544ff. Release 1.0 is commit
-31f442f.
+Release 1.1's figures come from run v2: `make signoff` at commit 2cd84ab in a fresh clone with an
+empty build folder and a clean environment, every stage from synthesis to GDS with the timing ECO,
+then the own scripts and the sign-off command in full, 4 h 2 min on this machine (AMD EPYC, 15
+cores; runs/, run v2). It gives SIGNOFF PASS, 28 checks passed, and runs/signoff.csv holds its
+figures. Two own scripts failed in it: the clock report on the mean insertion (a listed miss
+below) and the views check on its own log (fixed at 75aa77a, the views unchanged), so release 1.1
+is not declared yet (Status). Release 1.0's figures are run v1's at commit 31f442f. What changed
+from 1.0: the clock tree stage (root buffer at the port, leaf buffers beside their registers, no
+register on tap nets, gated branches balanced, SLVT tree cells above the leaves), hold repaired to
+a wider margin, and the ECO's routing in stepped passes; the RTL, outline, pins, grid and LEF
+abstract are 1.0's.
 
-| target | specification | measured | run |
+| target | specification | 1.1 candidate (run v2, 2cd84ab) | 1.0 (run v1, 31f442f) |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | setup slack +15.0 ps (func SS), met at every corner in both modes | v1 |
-| hold | slack >= 0 in every mode and corner | +3.6 ps at FF (a scan link), +19.4 ps at SS, +13.8 ps at TT, in func and shift | v1 |
-| routing | no overflow on M1 to M7, a clean detailed route | global route overflow 0; detailed route clean after 5 iterations (2 h 22 min on 14 threads); the ECO's 630 nets clean after 4 iterations (1 h 48 min); 598.8 mm | v1 |
-| port register arrival | within 30 ps of the mean on each edge | own clock report west +20.3 / -12.3, east +7.9 / -14.3, south +4.7 / -4.4 ps; sign-off port skew 24.1 ps (limit 45.5) | v1 |
-| clock slew | at most 60 ps | 41.4 ps worst of 13,623 register clock pins at TT; run r6 80.8 ps at 12 | v1 |
-| clk insertion | about 300 ps, derived in the specification (Clock tree and Vt) | 367 ps at SS (sign-off), 392 ps mean in the own clock report, skew 102 ps | v1 |
-| scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains, ends within 1 ps of the mean arrival in the tree's estimate; flush passes on all in the final netlist | v1 |
-| size | about 50,000 placed cells; plan corrected by group to 68,319 (specification, Planned size) | 72,312 synthesized, 85,347 placed, 79,539 routed | s1, v1 |
-| macros | nine | nine | p1 |
-| starting utilization | 46% | 46.02% (52.3% routed) | p1, v1 |
-| die outline | 212.544 x 177.120 um, frozen | 212.544 x 177.120 um (37,645.8 um2) | v1 |
-| aspect ratio | width 1.2 x height | 1.2000 | v1 |
-| mapping of a full tile | at most 2,700 cycles | 2,362 (FIGURE map_cycles) | bench, test=workload |
-| entry rate | map_entries / issue_cycles = 1 | 15,271 / 15,271 = 1.0 | bench, test=workload |
-| cache hit, head to array | at most 5 cycles | 4 | compute unit bench |
-| SLVT share | at most 25% | 798 of 79,530 standard cells (1.0%) | v1 |
-| reserved M7 tracks | no shape within spacing | none (own check passes on the signed-off block) | v1 |
-| reserved-track coupling | setup and hold met with switching wires on every reserved track | func setup +3.8 ps at SS (+13.7 without the tracks); hold +10.7 ps at SS, +0.1 ps at FF (+24.0 and +3.7 without) | v1 |
-| coverage | 90% lines and branches | 99.1% lines, 99.2% branches | signoff coverage (in CI), v1 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, v1 |
-| gate simulation | every run on the synthesized and final netlists | 22 of 22 | signoff gatesim, v1 |
-| equivalence, crossings, structure | pass | equiv 6/6, rtl 6/6, crossings 7/7, structure 7/7 | v1 |
-| power | workload at 909 ps | 88.3 mW (55.1 mW macros) | v1 |
-| static IR drop | at most 3% per rail at the 4 x 3 bump alignment | VDD 2.97% (20.8 mV), VSS 2.18% (15.3 mV) | v1 |
-| DRC | no class of error beyond a stock block's | none | v1 |
-| LVS | clean | clean | v1 |
-| slew | Liberty's 320 ps | no pin over (worst 281 ps at SS) | v1 |
-| hand-off views | GDS, LEF abstract, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | built by make views, views check passes | v1 |
+| core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | setup +22.4 ps (func SS), met at every corner in both modes | +15.0 ps |
+| hold | at least +6 ps at FF, TT and SS in func and shift (1.0: >= 0) | +9.2 ps at FF, +18.4 ps at TT, +29.6 ps at SS, func and shift equal | +3.6 / +13.8 / +19.4 ps |
+| reserved-track coupling | setup >= 0, hold >= +6 ps with switching wires on every reserved track | func setup +10.35 ps at SS; hold +23.16 ps at SS, +6.22 ps at FF; shift hold +12.00 ps at FF | setup +3.8 ps; hold +10.7 ps SS, +0.13 ps FF |
+| clk insertion | at most 300 ps mean at SS (specification, Clock tree and Vt) | **missed**: 317.5 ps at SS in the sign-off (246.0 TT, 206.5 FF), 339.6 ps mean in the own clock report | 367 ps sign-off, 392 ps own |
+| clk skew | at most 60 ps at SS over every clk register | 54.8 ps (sign-off), 57.9 ps (own clock report) | 102 ps |
+| port register arrival | within 30 ps of the mean on each edge | own clock report west +13.0 / -10.0, east +6.4 / -13.4, south +3.3 / -3.9 ps; sign-off port skew 11.4 ps (limit 45.5) | +20.3 / -12.3, +7.9 / -14.3, +4.7 / -4.4 ps; 24.1 ps |
+| clock slew | at most 60 ps at TT from detailed routing on | 28.2 ps worst of 13,632 register clock pins before the ECO (make clock-slew), 40.7 ps at sign-off; the ECO's clock guard found nothing | 41.4 ps at sign-off, 80.8 ps before the ECO |
+| tree shape | leaf buffers within their registers' box + 5 um, no register on a net driving clock buffers, root buffer within 10 um of the port | 1,398 leaf nets, worst 0.0 um outside; 0 such nets; root buffer input 1.8 um from the port | 37 leaves outside, 2 registers on tap nets, no root buffer |
+| hold buffers | reported against 1.0 | RSZ-0032: 24 (tree stage, last pass only), 340 (global route), 268 (ECO); cells named hold*: 3,729 after the tree stage, 4,069 after global route | RSZ-0032: 2,333 and 114 |
+| routing | no overflow on M1 to M7, a clean detailed route | overflow 0; detailed route clean after 7 iterations (1 h 42 min on 14 threads); 593.0 mm after the ECO | 598.8 mm |
+| ECO routing | only the ECO's nets, well under 30 min on 14 threads | **missed**: 58 min 40 s (peak 20.4 GB); make eco-untouched fails, 383 unlisted nets rerouted | 1 h 48 min (36.2 GB) |
+| ECO repeat | same lines and databases from two clones with a clean environment | repeats: 19 ECO lines equal, 5_4_eco_edit.odb and 5_route.odb equal by MD5 (run v2 and clone B, scripts/eco_repeat.sh); not tried on an Intel machine | did not repeat on an Intel Xeon machine |
+| scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains; flush passes on all in the final netlist | same |
+| size | about 50,000 placed cells; plan corrected by group to 68,319 (specification, Planned size) | 72,312 synthesized, 80,607 placed and routed | 72,312, 79,539 |
+| macros | nine | nine | nine |
+| starting utilization | 46% | 46.02% (52.6% routed) | 46.02% (52.3%) |
+| die outline | 212.544 x 177.120 um, frozen | 212.544 x 177.120 um (37,645.8 um2), aspect 1.2000 | same |
+| mapping of a full tile | at most 2,700 cycles | 2,362 (FIGURE map_cycles) | same |
+| entry rate | map_entries / issue_cycles = 1 | 15,271 / 15,271 = 1.0 | same |
+| cache hit, head to array | at most 5 cycles | 4 (compute unit bench) | same |
+| SLVT share | at most 25% | 1,257 of 80,607 cells (1.56%) | 1.0% |
+| reserved M7 tracks | no shape within spacing | none (own check passes) | none |
+| coverage | 90% lines and branches | 99.1% lines, 99.2% branches | same |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | same |
+| gate simulation, equivalence, crossings, structure | pass | pass; equiv 6/6, crossings 7/7, structure 7/7 | same |
+| power | workload at 909 ps | 88.8 mW (55.1 mW macros, 12.8 mW clock) | 88.3 mW |
+| static IR drop | at most 3% per rail at the 4 x 3 bump alignment | VDD 2.98% (20.87 mV), VSS 2.19% | 2.97%, 2.18% |
+| DRC, LVS, slew | clean, no pin over Liberty's 320 ps | pass | pass |
+| hand-off views | GDS, LEF abstract equal to 1.0's, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | LEF MD5 dbf9c1da4886da05552e99f6bc46052a, the file that release 1.0's flow writes from its own placed database (run n3's record); views check failed on its log in run v2, passes at 75aa77a on run v2's databases | pass |
 
 ## RTL freeze
 
@@ -76,19 +81,21 @@ database. Release 1.0 stays buildable at 31f442f; the commits after it change th
 clock tree on for release 1.1.
 
 Release 1.1 is in progress from commit cb2f0d6 on: the same RTL, outline, pins and grid, with the
-clock tree built right in its own stage and an ECO that should route only its nets (runs/, runs c1
-and n1 to n3). The tree stage now puts a BUFx24 root buffer beside the clk port, moves registers
+clock tree built right in its own stage and an ECO that should route only its nets (runs/, runs c1,
+n1 to n3 and v2). The tree stage puts a BUFx24 root buffer beside the clk port, moves registers
 off the tap nets and leaf buffers to their registers, makes the clk tree's cells above its leaves
 SLVT and brings each gated branch within 12 ps of the ungated registers' mean arrival
-(specification, Clock tree and Vt). Run n3 (f970b94, every tree cell SLVT) went from the scan
-database through detailed routing, the ECO, the final stage and the whole sign-off: SIGNOFF FAIL,
-27 checks passed, with the VDD drop at 3.026% against 3%; setup +19.2 ps at SS, hold +26.3 /
-+18.5 / +11.0 ps at SS / TT / FF, coupling run hold +7.13 ps at FF, clk insertion 312.4 ps and
-skew 59.6 ps at SS in the sign-off, 334.1 ps and 63.0 ps in the own clock report, worst register
-clock slew 48.6 ps at TT, and the LEF abstract equal to release 1.0's (runs/, runs n1 to n3).
-Commit 2cd84ab keeps the tree's leaf drivers LVT, which the drop analysis of run n3's layout puts
-at 2.98%; its run from a fresh clone is the next figure. Until then the targets above are
-release 1.0's.
+(specification, Clock tree and Vt). Run v2, `make signoff` at 2cd84ab in a fresh clone with a
+clean environment, gives SIGNOFF PASS (28 checks) with every release 1.1 bound met but the clk
+mean insertion (317.5 ps at SS in the sign-off, 339.6 ps in the own clock report, against 300 ps)
+and the ECO's routing (58 min 40 s, and 383 unlisted nets rerouted). Its `make signoff` exited
+with status 2, since two own scripts failed: the clock report on the insertion bound, which was
+not yet listed in signoff/pending, and the views check, which did not find the abstract's summary
+line in its log although the views were right (fixed at 75aa77a; `make views` there passes on run
+v2's databases with the abstract unchanged). So release 1.1 is not declared yet: it needs one
+`make signoff` from a fresh clone at a commit that carries both, which changes no input of the
+flow's stages. Run n3 (f970b94, every tree cell SLVT) failed the sign-off on the VDD drop at
+3.026%; run v2 keeps the leaf drivers LVT and reads 2.98% (runs/, runs n3 and v2).
 
 Closed: the specification, the interface document, the integration notes and the review table;
 the reference model; the full RTL with its top-level bench, which passes all eleven runs; mutants
@@ -104,54 +111,51 @@ Closed in run v1: the sign-off from one clean run at one commit, and release 1.0
 Open:
 - Run v1's ECO did not repeat on another machine of this kind (Intel Xeon at 2.00 GHz, 15 cores,
   47 GB, fresh clone of 2e0c9f9, the Makefile's thread counts). That run repeated run r6's route
-  exactly (2,333 hold buffers at the tree stage, global route WNS +0.2 ps, fast hold +7.3 ps,
-  router violations 19,422, 1,519, 702, 16, 1, 0, 597,809 um), and its ECO read the same slacks
-  before repair as run e2 and made the same three clock edits, but then estimated
-  clknet_6_63__leaf_clk_regs at 70.9 ps against run e2's 58.2 ps, found 319 hold endpoints
-  against 400, inserted 10 slew buffers in 8 nets against 11 in 9 and 254 hold buffers against
-  114, and rerouted 514 nets against 630. Its router ran at about half run v1's speed, so its
-  ECO routing, final stage and sign-off were not reached. The one order in the ECO that followed
-  memory addresses (the edited clock nets were sorted by their Tcl handles, which differ from run
-  to run) now follows net names; it was not shown to be the cause, and a repeat from two clones
-  with a clean environment has not been run yet.
-- The coupling run's fast hold passes by 0.13 ps, the block's thinnest margin; the block alone
-  holds +3.6 ps at FF. The sign-off command's notes on closing (asap7, at 20,000 cells and more)
-  report hold inside a block 4 to 6 ps worse in flat timing than alone, which is more than this
-  margin; the block has not been timed flat inside a top.
-- Release 1.1's clk insertion and skew: run n3 reads 312.4 ps mean insertion and 59.6 ps skew at
-  SS in the sign-off, and 334.1 ps and 63.0 ps in the own clock report, against 300 ps and 60 ps
-  (specification, Clock tree and Vt). Three attempts are in: a root buffer beside the port with
-  the tree's faults mended, the gated branches balanced, and SLVT tree cells (runs c1, n1 to n3).
-  Six registers behind one gate (u_mapper.u_merge.out_tag[11] to [16]) make the last 9 ps of the
-  own report's skew.
-- Run n3 fails the VDD drop at 3.026% (limit 3%); its tree's 1,842 SLVT cells carry 14.5 mW of
-  the 78.2 mW in the drop map. Commit 2cd84ab keeps the leaf drivers LVT (2.98% in a what-if on
-  run n3's layout); not yet run in full.
+  exactly, and its ECO read the same slacks before repair as run e2 and made the same three clock
+  edits, but then estimated clknet_6_63__leaf_clk_regs at 70.9 ps against run e2's 58.2 ps, found
+  319 hold endpoints against 400, inserted 254 hold buffers against 114 and rerouted 514 nets
+  against 630; its ECO routing, final stage and sign-off were not reached. The cause found in the
+  scripts is that release 1.0's clock edits took their nets in the order of their Tcl handles,
+  which carry memory addresses; since 6275650 they follow net names, and in run v2 the clock guard
+  edits nothing. Release 1.1's ECO repeats exactly from two clones with a clean environment on
+  this machine (run v2 and clone B: equal lines and MD5 sums), but the repeat has not been tried
+  on an Intel machine, so the cause of run v1's divergence is not confirmed there.
+- Release 1.0's coupling run's fast hold passes by 0.13 ps and its block alone holds +3.6 ps at
+  FF, below the 4 to 6 ps by which the sign-off command's notes on closing (asap7, at 20,000 cells
+  and more) find flat timing worse; run v2 holds +6.22 ps and +9.2 ps there. The block has not been
+  timed flat inside a top.
+- Release 1.1's clk insertion misses the specification's 300 ps mean at SS: 317.5 ps in run v2's
+  sign-off and 339.6 ps in the own clock report (run n3, every tree cell SLVT: 312.4 and 334.1
+  ps). Three attempts are in: a root buffer beside the port with the tree's faults mended, the
+  gated branches balanced against the ungated tree, and SLVT tree cells (runs c1, n1 to n3, v2).
+  The tree's depth is the cause (specification, Clock tree and Vt). The bound stays, listed in
+  signoff/pending under the clock report; skew (54.8 ps) and the port registers (within 13.4 ps)
+  meet theirs.
+- The VDD drop passes with 0.02 points to spare in run v2 (2.98%); run n3, with its leaf drivers
+  SLVT, failed at 3.026%.
 - The ECO's detailed routing: the router counts a marker in every worker of its first two
   iterations (FlexDRWorker::initMarkers) and so visits the whole die in both, whatever the ECO
-  touched. Run n3's ECO routing took 1 h 22 min (iterations of 30, 46 and 6 min; 33.4 GB), against
-  1 h 48 min in run v1 and the 30 minutes aimed at. Commit 2cd84ab runs the second iteration on
-  workers of 21 gcells shifted by half a worker; its time is not yet measured.
-- The ECO does not route only its own nets: on run n3, make eco-untouched fails with 510 unlisted
-  nets rerouted by the router's marker repair (34 of them clock nets) and 1,892 clock nets whose
-  shapes are equal but whose wires' TAPER flag was written again.
-- Hold buffers in release 1.1 (run n3, RSZ-0032): 2,262 at the tree stage, 309 at global route
-  and 727 in the ECO, which repairs hold to 12 ps against the coupled parasitics, against release
-  1.0's 2,333 and 114.
-- Not yet run for release 1.1: the repeat of the ECO from a second clone with a clean environment
-  (scripts/eco_repeat.sh).
-- Detailed routing takes 2 h 22 min on 14 threads alone (run v1), with a peak of 33.3 GB; the whole
-  `make signoff` takes 5 h 42 min.
+  touched. Run v2's ECO routing took 58 min 40 s at a peak of 20.4 GB (iterations of 27.8, 29.7
+  and 0.2 min), with its second iteration on workers of 21 gcells shifted by half a worker; run
+  n3's took 1 h 22 min and run v1's 1 h 48 min, against the 30 minutes aimed at. This router
+  cannot be confined to the ECO's nets from the flow's scripts.
+- The ECO does not route only its own nets: make eco-untouched fails on run v2 with 2,299 unlisted
+  nets changed, of which 383 have other wires (4 of them clock nets), rerouted by the router's
+  marker repair, and 1,916 differ only in the TAPER flag that the router writes again on wires of
+  the clock rule (run n3: 510 and 1,892).
+- Hold buffers in release 1.1 (run v2): RSZ-0032 prints 24 at the tree stage, but counts only the
+  repair's last pass; the database holds 3,729 cells named hold* after the tree stage and 4,069
+  after global route (RSZ-0032: 340), and the ECO adds 268. Release 1.0's figures (2,333 and 114)
+  are RSZ-0032's and were not counted in its databases.
+- Detailed routing takes 1 h 42 min on 14 threads alone (run v2), with a peak of 33.1 GB; the whole
+  `make signoff` takes 4 h 2 min (run v2; run v1: 5 h 42 min).
 - Power is 88.3 mW at the workload, against the specification's estimate of 55 mW. The sign-off
   counts each macro's own Liberty power at the workload's activity and adds the specification's
   figure (the locked macro_mw) on top, 55.1 mW for the nine macros against the 15.3 mW that the
-  requirements give them. The IR drop is judged at that power, and VDD passes with 0.03 points
-  to spare.
+  requirements give them. The IR drop is judged at that power.
 - The block is 59% over the requirements' cell count (79,539 routed cells against about 50,000);
   the plan is corrected by group to the trial synthesis (specification, Planned size). Area
   recovery in mapping and control is not done.
-- Release 1.0's clk insertion is 367 ps at SS against the specification's aim of 300 ps, as
-  derived in the specification (Clock tree and Vt).
 - With the sign-off command's second mutant draw (--seed 2), one mutant survives:
   u_cache.u_feat_even.ce stuck at 1 (29 of 30 caught and 20 of 20 in control, one proved
   equivalent in each draw). No port shows it, and the sign-off command fails a bench that reaches
