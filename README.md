@@ -93,8 +93,9 @@ with status 2, since two own scripts failed: the clock report on the insertion b
 not yet listed in signoff/pending, and the views check, which did not find the abstract's summary
 line in its log although the views were right (fixed at 75aa77a; `make views` there passes on run
 v2's databases with the abstract unchanged). So release 1.1 is not declared yet: it needs one
-`make signoff` from a fresh clone at a commit that carries both, which changes no input of the
-flow's stages. Run n3 (f970b94, every tree cell SLVT) failed the sign-off on the VDD drop at
+`make signoff` from a fresh clone at a commit that carries both (66e4ee9 on), which changes no
+input of the flow's stages; the release bars already pass with the pending row on run v2's
+databases (29 checks). Run n3 (f970b94, every tree cell SLVT) failed the sign-off on the VDD drop at
 3.026%; run v2 keeps the leaf drivers LVT and reads 2.98% (runs/, runs n3 and v2).
 
 Closed: the specification, the interface document, the integration notes and the review table;
@@ -137,8 +138,8 @@ Open:
   iterations (FlexDRWorker::initMarkers) and so visits the whole die in both, whatever the ECO
   touched. Run v2's ECO routing took 58 min 40 s at a peak of 20.4 GB (iterations of 27.8, 29.7
   and 0.2 min), with its second iteration on workers of 21 gcells shifted by half a worker; run
-  n3's took 1 h 22 min and run v1's 1 h 48 min, against the 30 minutes aimed at. This router
-  cannot be confined to the ECO's nets from the flow's scripts.
+  n3's took 1 h 22 min and run v1's 1 h 48 min, against the 30 minutes aimed at. The flow's
+  scripts found no way to confine this router to the ECO's nets (runs n3 and v2).
 - The ECO does not route only its own nets: make eco-untouched fails on run v2 with 2,299 unlisted
   nets changed, of which 383 have other wires (4 of them clock nets), rerouted by the router's
   marker repair, and 1,916 differ only in the TAPER flag that the router writes again on wires of
