@@ -63,7 +63,9 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(corner).libs): $(VIEWS_WORK)/%
 $(VIEWS_OUT)/limay_pce.lef: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_SCRIPTS)/abstract.py
 	mkdir -p $(VIEWS_WORK)
 	@$(call views_run,abstract,openroad -python -exit -no_splash $(VIEWS_SCRIPTS)/abstract.py $< $@.tmp)
-	grep '^abstract:' $(VIEWS_WORK)/abstract.log
+	# openroad's stderr is block-buffered, so SWIG's leak notices reach the log in chunks and the
+	# summary line (one write on stdout) can start in the middle of a notice: match it anywhere
+	grep -o 'abstract: [0-9][0-9]* signal pins.*' $(VIEWS_WORK)/abstract.log
 	mv $@.tmp $@
 
 # Timing models are written from the func constraints without the port drivers, because

@@ -227,6 +227,15 @@ at both corners once a clock tree exists.
      - 0
      - clean
      - 80,607 cells
+   * - v3
+     - 5d4a1bf
+     - make signoff from a fresh clone: run v2's databases again, SIGNOFF PASS, 28 checks (--release 29); views check fails on its log
+     - +22.4 (sign-off)
+     - 0
+     - +29.6 SS, +9.2 FF (sign-off)
+     - 0
+     - clean
+     - 80,607 cells
 
 Release 1.0
 -----------
@@ -243,6 +252,11 @@ environment: SIGNOFF PASS, 28 checks, in 4 h 2 min, and the release bars (--rele
 database, 29 checks. Two own scripts failed in it (the clock report on the mean insertion bound,
 a listed miss, and the views check on its own log, fixed at 75aa77a), so release 1.1 is not
 declared on it. Its ECO repeats exactly from a second clone (clone B).
+
+Run v3 is ``make signoff`` at 5d4a1bf, made the same way: every database equals run v2's by MD5,
+SIGNOFF PASS, 28 checks, in 3 h 27 min, and the release bars pass, 29 checks. The views check
+failed again on its own log (a leak notice cut the summary line; the rule is fixed after 5d4a1bf),
+so release 1.1 is not declared on it either.
 
 Records
 -------
@@ -266,4 +280,5 @@ Records
 - Tree stage of release 1.1 and its closure run (runs n1 to n3).
 - Release candidate run of 1.1 from a clean clone (run v2), with the ECO's repeat from a second
   clone.
+- Release run of 1.1 from a clean clone (run v3), which rebuilt run v2's databases.
 - RTL freeze.

@@ -163,8 +163,8 @@ lines.extend(["  END", f"END {block.getName()}", "", "END LIBRARY"])
 
 with open(sys.argv[2], "w") as output:
     output.write("\n".join(lines) + "\n")
-# flushed at once: at the interpreter's exit SWIG prints leak notices into the same log, and one of
-# them cut the unflushed summary line in run v2, so that the views check did not find it
+# flushed at once, so that it reaches the log in one write; SWIG's leak notices on the block-buffered
+# stderr still land around it in chunks (runs v2 and v3), so the views rule matches it mid-line
 print(f"abstract: {len(pins)} signal pins, supplies {' '.join(sorted(supplies))} on {' and '.join(STRAP_LAYERS)}, "
       f"{len(tracks)} reserved M7 tracks left open between {len(m7_obstructions)} M7 obstructions "
       f"{um(wire)} um in rule width, {sum(len(rects) for rects in sheets.values())} obstructions on "

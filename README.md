@@ -23,8 +23,10 @@ empty build folder and a clean environment, every stage from synthesis to GDS wi
 then the own scripts and the sign-off command in full, 4 h 2 min on this machine (AMD EPYC, 15
 cores; runs/, run v2). It gives SIGNOFF PASS, 28 checks passed, and runs/signoff.csv holds its
 figures. Two own scripts failed in it: the clock report on the mean insertion (a listed miss
-below) and the views check on its own log (fixed at 75aa77a, the views unchanged), so release 1.1
-is not declared yet (Status). Release 1.0's figures are run v1's at commit 31f442f. What changed
+below) and the views check on its own log, so release 1.1 is not declared yet (Status). Run v3,
+`make signoff` at 5d4a1bf made the same way, rebuilt every database of run v2 (equal MD5 sums)
+and gave the same figures, SIGNOFF PASS and the release bars (29 checks) in 3 h 27 min, but its
+views check failed on its log again (runs/, run v3). Release 1.0's figures are run v1's at commit 31f442f. What changed
 from 1.0: the clock tree stage (root buffer at the port, leaf buffers beside their registers, no
 register on tap nets, gated branches balanced, SLVT tree cells above the leaves), hold repaired to
 a wider margin, and the ECO's routing in stepped passes; the RTL, outline, pins, grid and LEF
@@ -60,7 +62,7 @@ abstract are 1.0's.
 | power | workload at 909 ps | 88.8 mW (55.1 mW macros, 12.8 mW clock) | 88.3 mW |
 | static IR drop | at most 3% per rail at the 4 x 3 bump alignment | VDD 2.98% (20.87 mV), VSS 2.19% | 2.97%, 2.18% |
 | DRC, LVS, slew | clean, no pin over Liberty's 320 ps | pass | pass |
-| hand-off views | GDS, LEF abstract equal to 1.0's, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | LEF MD5 dbf9c1da4886da05552e99f6bc46052a, the file that release 1.0's flow writes from its own placed database (run n3's record); views check failed on its log in run v2, passes at 75aa77a on run v2's databases | pass |
+| hand-off views | GDS, LEF abstract equal to 1.0's, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | LEF MD5 dbf9c1da4886da05552e99f6bc46052a, the file that release 1.0's flow writes from its own placed database (run n3's record); views check failed on its log in runs v2 and v3; its rule is fixed after 5d4a1bf and `make views` there passes on run v3's databases | pass |
 
 ## RTL freeze
 
@@ -92,9 +94,14 @@ and the ECO's routing (58 min 40 s, and 383 unlisted nets rerouted). Its `make s
 with status 2, since two own scripts failed: the clock report on the insertion bound, which was
 not yet listed in signoff/pending, and the views check, which did not find the abstract's summary
 line in its log although the views were right (fixed at 75aa77a; `make views` there passes on run
-v2's databases with the abstract unchanged). So release 1.1 is not declared yet: it needs one
-`make signoff` from a fresh clone at a commit that carries both (66e4ee9 on), which changes no
-input of the flow's stages; the release bars already pass with the pending row on run v2's
+v2's databases with the abstract unchanged). Run v3, `make signoff` at 5d4a1bf from a fresh clone,
+rebuilt run v2's databases bit for bit up to 6_final.odb and the netlist and passed the sign-off
+and the release bars again, but its views check failed once more: openroad's stderr reaches the log
+in chunks, so a leak notice can cut the abstract's summary line whatever the flush; the rule now
+matches the line anywhere (the commit after 5d4a1bf; `make views` there passes on run v3's
+databases, and the rule fails on that log with the line taken out). So release 1.1 is not
+declared yet: it needs one `make signoff` from a fresh clone at the commit that carries that fix,
+which changes no input of the flow's stages; the release bars already pass with the pending row on run v2's
 databases (29 checks). Run n3 (f970b94, every tree cell SLVT) failed the sign-off on the VDD drop at
 3.026%; run v2 keeps the leaf drivers LVT and reads 2.98% (runs/, runs n3 and v2).
 
