@@ -7,18 +7,16 @@ what the top must provide and what it can rely on. The ports, the register map a
 are specified in the Limay-PCE interface document, and the block itself in the Limay-PCE
 specification.
 
-They describe release 1.0, commit 31f442f. Its figures come from run e2; the release run v1, one
-``make signoff`` from an empty build folder at that commit, rebuilt run e2's layout bit for bit and
-signed it off again.
-
-Release 1.1, in progress, keeps the RTL, the outline, the pins and the power grid, and rebuilds
-the clock tree and everything after it (specification, Clock tree and Vt). For the top, the
-netlist, the SPEF, the GDS, the Liberty views and the SDC change, and the top must take the
-Liberty views and the SDC again, with the new clock arrival that they carry. The LEF abstract
-does not change: flow/views/abstract.py reads only the die, the pins, the M8 and M9 straps and
-the reserved-track blockages, and it writes the same file from release 1.0's placed database and
-from release 1.1's (runs/, runs n1 to n3). Until release 1.1 is signed off, the figures below are
-release 1.0's.
+They describe release 1.1, commit 48f23e4. Its figures come from run v4, one ``make signoff`` from
+an empty build folder at that commit, which rebuilt run v2's databases bit for bit and signed them
+off. Release 1.1 keeps release 1.0's RTL, outline, pins and power grid, and rebuilds the clock tree
+and everything after it (specification, Clock tree and Vt). For the top, the netlist, the SPEF, the
+GDS, the Liberty views and the SDC change, and the top must take the Liberty views of all three
+corners and the SDC of both modes again, with the new clock arrival that they carry. The LEF
+abstract does not change: flow/views/abstract.py reads only the die, the pins, the M8 and M9 straps
+and the reserved-track blockages, and release 1.1's abstract is byte for byte release 1.0's (MD5
+dbf9c1da4886da05552e99f6bc46052a; runs/, runs n1 to n3 and v4), so the top's floorplan stands.
+Release 1.0 (commit 31f442f, runs e2 and v1) keeps its own figures in the section Release 1.0.
 
 Views
 =====
@@ -107,7 +105,7 @@ against. scan_en and test_mode are held at 0 by case analysis in func mode, so t
 The supplies are pg_pin groups at the corner's voltage.
 
 .. list-table:: clk insertion and the slowest clock-to-output at the smallest load (1.44 fF),
-   run e2
+   run v4 (equal to run v2)
    :header-rows: 1
 
    * - view
@@ -116,16 +114,16 @@ The supplies are pg_pin groups at the corner's voltage.
      - slowest clock-to-output
    * - SS
      - 0.63 V
-     - 227.4 / 345.8 ps
-     - 555.3 ps (mem_rready)
+     - 253.5 / 320.8 ps
+     - 539.1 ps (mem_rready)
    * - TT
      - 0.70 V
-     - 174.1 / 270.1 ps
-     - 413.5 ps (mem_rready)
+     - 197.1 / 253.1 ps
+     - 407.0 ps (mem_rready)
    * - FF
      - 0.77 V
-     - 143.1 / 228.5 ps
-     - 331.6 ps (mem_rready)
+     - 166.0 / 215.9 ps
+     - 332.8 ps (mem_rready)
 
 Constraints
 -----------
@@ -154,7 +152,7 @@ VDD and VSS as pg_pins, and every clock-to-output arc must be slower at SS than 
 at FF. A view that can't be read fails the check. Its passing and failing cases are in
 tests/cases/views/ (``make views-test``).
 
-On the routed blocks of runs r5, r6 and e2 the check passed with all 1,107 reserved tracks open
+On the routed blocks of runs r5, r6, e2 and v4 the check passed with all 1,107 reserved tracks open
 and 725 signal pins in every view (472 on the west edge, 131 on the east edge and 122 on the south
 edge).
 ``make views`` took 3.5 and 4 minutes on run r5's block in two runs with four jobs.
@@ -192,7 +190,7 @@ clk runs at 1.1 GHz and ring_clk at 200 MHz, asynchronous to each other. In scan
 100 MHz. Port budgets count from the mean arrival of the block's clock at its port registers, so
 the top balances its own registers against that arrival, which the Liberty view carries.
 
-.. list-table:: mean clock arrival at the registers, sign-off of run e2
+.. list-table:: mean clock arrival at the registers, sign-off of run v4 (equal to run v2)
    :header-rows: 1
 
    * - clock
@@ -200,17 +198,20 @@ the top balances its own registers against that arrival, which the Liberty view 
      - TT
      - FF
    * - clk
-     - 367.1 ps
-     - 269.2 ps
-     - 214.0 ps
+     - 317.5 ps
+     - 246.0 ps
+     - 206.5 ps
    * - ring_clk
-     - 140.3 ps
-     - 101.2 ps
-     - 78.8 ps
+     - 139.8 ps
+     - 100.6 ps
+     - 78.2 ps
 
-The clk skew over all registers is 102 ps at SS. The port registers sit within 24 ps of the mean
-at SS (sign-off port skew), and the own clock report puts the west, east and south port registers
-within +21 / -15 ps of their edge's mean.
+The clk skew over all registers is 54.8 ps at SS in the sign-off, and 57.9 ps over the 13,081 clk
+registers in the own clock report on the final SPEF (mean 339.6 ps there). The mean insertion
+misses the specification's 300 ps at SS (Clock tree and Vt); the top balances against the arrival
+that the Liberty views carry. The port registers sit within +13.0 / -10.0 ps (west), +6.4 /
+-13.4 ps (east) and +3.3 / -3.9 ps (south) of their edge's mean in the own clock report; the
+sign-off's port skew is 11.4 ps.
 
 rst_n also resets the three AXI partners of the block: the coordinate stream source, the NoC read
 port and the result sink. The block forces every valid and ready output low as soon as a reset is
@@ -235,9 +236,9 @@ which is 4 by 3 per rail for this outline, and with the widest unfed edge strips
 tile that gives it more bumps only lowers its drop. The macro power figures used are 2.5 mW per
 64 x 256 macro, 1.5 mW per 256 x 64 and 1.2 mW per 128 x 64.
 
-In run e2 the sign-off read 2.97% (20.8 mV) on VDD and 2.18% (15.3 mV) on VSS at 88.3 mW, of which
-55.1 mW are the macros (their Liberty power with the figures above added). At that power the block
-uses almost all of its share on VDD. The grid's M8 and M9 straps are 2 um wide every 6 um per
+In run v4 the sign-off read 2.98% (20.87 mV) on VDD and 2.19% (15.3 mV) on VSS at 88.8 mW, of
+which 55.1 mW are the macros (their Liberty power with the figures above added). At that power the
+block uses almost all of its share on VDD (release 1.0, run e2: 2.97% and 2.18% at 88.3 mW). The grid's M8 and M9 straps are 2 um wide every 6 um per
 rail, and the bump points were placed on the nearest strap of their rail.
 
 Scan
@@ -254,77 +255,91 @@ registers delivers its input inverted n times; the scan flush simulation uses th
 delivered. Each chain begins and ends on a register clocked near the mean arrival of its clock, so
 that scan_in and scan_out keep the functional port budgets.
 
-Release 1.1 candidate (run v2)
-==============================
-
-Release 1.1 keeps release 1.0's RTL, outline, pins, power grid and LEF abstract: the abstract of
-run v2 is byte for byte release 1.0's (MD5 dbf9c1da4886da05552e99f6bc46052a), so the top's
-floorplan stands. The clock tree, the hold repair and the ECO changed, so the top must take again
-the Liberty views of all three corners, the SDC of both modes, the netlist, the SPEF and the GDS.
-Run v2 (commit 2cd84ab) gives SIGNOFF PASS; release 1.1 is not declared yet (the README says why),
-and the figures below are run v2's.
-
-.. list-table:: clk at the registers, sign-off of run v2 (mean arrival; skew at SS over every
-   clk register)
-   :header-rows: 1
-
-   * - figure
-     - SS
-     - TT
-     - FF
-   * - clk mean arrival
-     - 317.5 ps
-     - 246.0 ps
-     - 206.5 ps
-   * - ring_clk mean arrival
-     - 139.8 ps
-     - 100.6 ps
-     - 78.2 ps
-   * - clk insertion in the Liberty view, rising edge, min / max
-     - 253.5 / 320.8 ps
-     - 197.1 / 253.1 ps
-     - 166.0 / 215.9 ps
-   * - slowest clock-to-output at the smallest load (mem_rready)
-     - 539.1 ps
-     - 407.0 ps
-     - 332.8 ps
-
-The clk skew is 54.8 ps at SS in the sign-off, and 57.9 ps over the 13,081 clk registers in the
-own clock report on the final SPEF (mean 339.6 ps there). The mean insertion misses the
-specification's 300 ps at SS (Clock tree and Vt); the top balances against the arrival that the
-Liberty views carry. The port registers sit within +13.0 / -10.0 ps (west) and +6.4 / -13.4 ps
-(east) of their edge's mean; the sign-off's port skew is 11.4 ps.
-
-Hold margins of run v2, func and shift alike: +9.2 ps at FF, +18.4 ps at TT and +29.6 ps at SS for
-the block alone; with a switching wire on every reserved M7 track, +6.22 ps at FF and +23.16 ps
-at SS in func mode and +12.00 ps at FF in shift mode. Setup is +22.4 ps at SS alone and +10.35 ps
-with the tracks switching. Every hold margin is at least the +6 ps that the sign-off command's
-closing notes give as the difference between flat timing in a top and the block alone (asap7,
-20,000 cells and more), so flat timing should keep a positive margin; no flat timing of this
-block inside a top has been run.
-
-The block's VDD drop is 2.98% at 88.8 mW against its 3% share (run v2).
-
 What the sign-off leaves to the top
 ===================================
 
-Release 1.0 is signed off (runs e2 and v1: SIGNOFF PASS, every own script passing). The thinnest
-margins, which the top should know:
+Release 1.1 is signed off (run v4: SIGNOFF PASS, every own script passing but the clock report,
+whose miss of the mean insertion is listed). Its margins, func and shift alike unless named:
+
+- Hold of the block alone is +9.2 ps at FF, +18.4 ps at TT and +29.6 ps at SS. With a switching
+  wire on every reserved M7 track it is +6.22 ps at FF and +23.16 ps at SS in func mode and
+  +12.00 ps at FF in shift mode. The block's ECO repairs hold against those coupled parasitics, so
+  the top's buses on the reserved tracks are allowed for.
+- Setup is +22.4 ps at SS alone and +10.35 ps with the reserved tracks switching.
+- Every hold margin is at least the +6 ps that the sign-off command's closing notes give as the
+  difference between flat timing in a top and the block alone (asap7, 20,000 cells and more), so
+  flat timing should keep a positive margin. No flat timing of this block inside a top has been
+  run; the top should time it flat, or with its SPEF, before tape-out.
+- The clk mean insertion is 317.5 ps at SS, over the specification's 300 ps. The top's tree
+  balances against the insertion in the Liberty views (section Liberty views).
+- The ECO gave the same databases from clean clones on machines of this kind (AMD EPYC, 15 cores): runs v2, v3 and v4
+  and a second clone of run v2. Release 1.0's ECO did not repeat on an Intel Xeon machine; the
+  cause found in its scripts, clock nets taken in the order of their memory addresses, is removed
+  in release 1.1, but a rebuild on an Intel machine has not been tried.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 31f442f. Its figures come from run e2, which the release run v1, one ``make
+signoff`` from an empty build folder at that commit, rebuilt bit for bit and signed off again. Its
+RTL, outline, pins, power grid and LEF abstract are release 1.1's; its clock tree, netlist, SPEF,
+GDS, Liberty views and SDC are not, and a top that still holds release 1.0 reads the figures here.
+
+.. list-table:: clk insertion and the slowest clock-to-output at the smallest load (1.44 fF),
+   run e2
+   :header-rows: 1
+
+   * - view
+     - voltage
+     - clk insertion at a rising edge, min / max
+     - slowest clock-to-output
+   * - SS
+     - 0.63 V
+     - 227.4 / 345.8 ps
+     - 555.3 ps (mem_rready)
+   * - TT
+     - 0.70 V
+     - 174.1 / 270.1 ps
+     - 413.5 ps (mem_rready)
+   * - FF
+     - 0.77 V
+     - 143.1 / 228.5 ps
+     - 331.6 ps (mem_rready)
+
+.. list-table:: mean clock arrival at the registers, sign-off of run e2
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - clk
+     - 367.1 ps
+     - 269.2 ps
+     - 214.0 ps
+   * - ring_clk
+     - 140.3 ps
+     - 101.2 ps
+     - 78.8 ps
+
+The clk skew over all registers is 102 ps at SS. The port registers sit within 24 ps of the mean
+at SS (sign-off port skew), and the own clock report puts the west, east and south port registers
+within +21 / -15 ps of their edge's mean.
+
+Its VDD drop is 2.97% (20.8 mV) and its VSS drop 2.18% (15.3 mV) at 88.3 mW (run e2).
+
+Release 1.0's thinnest margins:
 
 - Hold in the reserved-track coupling run, with a switching wire on every reserved M7 track, is
   +0.13 ps at FF and +10.7 ps at SS in func mode (block alone +3.7 and +24.0 ps); setup +3.8 ps
   at SS. The block's ECO repairs hold against those coupled parasitics, so the top's buses on
   the reserved tracks are allowed for, with nothing to spare at FF.
-- Hold of the block alone is +3.6 ps at FF (a scan link) and +19.4 ps at SS. That leaves little
-  for any difference between the block's own timing and the top's, so the top should time the
-  block flat, or with its SPEF, before tape-out. The sign-off command's notes on closing (asap7,
-  at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat timing than
-  alone; if that holds here, the FF margin is used up in flat timing. No flat timing of this
-  block inside a top has been run.
+- Hold of the block alone is +3.6 ps at FF (a scan link) and +19.4 ps at SS. The sign-off
+  command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6
+  ps worse in flat timing than alone; if that holds here, the FF margin is used up in flat
+  timing. Release 1.1 widens it.
 - Release 1.0's timing ECO did not repeat on another machine of the same kind (an Intel Xeon):
   from the same routed database and the same slacks before repair it estimated one edited clock
   net at 70.9 ps against 58.2 ps and went on to 254 hold buffers against 114 (the README lists the
   figures). That run did not reach sign-off. Release 1.0's views come from the run that did (run
-  v1, equal to run e2). The cause found in the scripts, clock nets taken in the order of their
-  memory addresses, is removed in release 1.1, whose ECO repeats exactly from two clones on this
-  machine (run v2); a rebuild on an Intel machine has not been tried.
+  v1, equal to run e2).

@@ -236,6 +236,15 @@ at both corners once a clock tree exists.
      - 0
      - clean
      - 80,607 cells
+   * - v4
+     - 48f23e4
+     - release run of 1.1: make signoff from a fresh clone, run v2's databases again, SIGNOFF PASS, 28 checks (--release 29), every own script passing but the listed clock report
+     - +22.4 (sign-off)
+     - 0
+     - +29.6 SS, +9.2 FF (sign-off)
+     - 0
+     - clean
+     - 80,607 cells
 
 Release 1.0
 -----------
@@ -257,6 +266,11 @@ Run v3 is ``make signoff`` at 5d4a1bf, made the same way: every database equals 
 SIGNOFF PASS, 28 checks, in 3 h 27 min, and the release bars pass, 29 checks. The views check
 failed again on its own log (a leak notice cut the summary line; the rule is fixed after 5d4a1bf),
 so release 1.1 is not declared on it either.
+
+Release 1.1 is commit 48f23e4, declared on run v4: ``make signoff`` at that commit made the same
+way, in 3 h 53 min. Every database equals run v2's by MD5, SIGNOFF PASS, 28 checks, every own script
+passes but the clock report, whose miss of the mean insertion is listed in signoff/pending, so
+``make signoff`` exits with status 0; the release bars pass on its database, 29 checks.
 
 Records
 -------
@@ -281,4 +295,5 @@ Records
 - Release candidate run of 1.1 from a clean clone (run v2), with the ECO's repeat from a second
   clone.
 - Release run of 1.1 from a clean clone (run v3), which rebuilt run v2's databases.
+- Release 1.1: release run from a clean clone at 48f23e4 (run v4).
 - RTL freeze.

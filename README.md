@@ -10,7 +10,7 @@ It is hardened as one flat ASAP7 block, `limay_pce`, with nine SRAM macros, for 
 
 ![limay_pce after detailed routing](runs/route_v2.png)
 
-The picture is the final layout of run v2, the release candidate of 1.1 (die 212.5 x 177.1 um;
+The picture is the final layout of run v2, which release 1.1's run v4 rebuilt bit for bit (die 212.5 x 177.1 um;
 signal wires drawn, the grid left out): coordinate banks and feature macros on the west, the
 merge region in the north of the centre under a density cap, the weight bank in the north-east and
 the four partial-sum register files in a column on the east edge. Release 1.0's signed-off block
@@ -18,21 +18,20 @@ is runs/route_e2.png; earlier pictures are under runs/.
 
 ## Targets
 
-Release 1.1's figures come from run v2: `make signoff` at commit 2cd84ab in a fresh clone with an
-empty build folder and a clean environment, every stage from synthesis to GDS with the timing ECO,
-then the own scripts and the sign-off command in full, 4 h 2 min on this machine (AMD EPYC, 15
-cores; runs/, run v2). It gives SIGNOFF PASS, 28 checks passed, and runs/signoff.csv holds its
-figures. Two own scripts failed in it: the clock report on the mean insertion (a listed miss
-below) and the views check on its own log, so release 1.1 is not declared yet (Status). Run v3,
-`make signoff` at 5d4a1bf made the same way, rebuilt every database of run v2 (equal MD5 sums)
-and gave the same figures, SIGNOFF PASS and the release bars (29 checks) in 3 h 27 min, but its
-views check failed on its log again (runs/, run v3). Release 1.0's figures are run v1's at commit 31f442f. What changed
-from 1.0: the clock tree stage (root buffer at the port, leaf buffers beside their registers, no
-register on tap nets, gated branches balanced, SLVT tree cells above the leaves), hold repaired to
-a wider margin, and the ECO's routing in stepped passes; the RTL, outline, pins, grid and LEF
-abstract are 1.0's.
+Release 1.1 is commit 48f23e4. Its figures come from run v4: `make signoff` at that commit in a
+fresh clone with an empty build folder and a clean environment, every stage from synthesis to GDS
+with the timing ECO, then the own scripts and the sign-off command in full, 3 h 53 min on this
+machine (AMD EPYC, 15 cores; runs/, run v4). It gives SIGNOFF PASS, 28 checks passed, every own
+script passes but the clock report, whose miss of the mean insertion bound is listed in
+signoff/pending, and the release bars (`--release`) pass on its database, 29 checks. Its databases
+equal those of runs v2 and v3 (2cd84ab and 5d4a1bf) by MD5, so its figures are theirs to the
+digit, and runs/signoff.csv, recorded by run v2 and again by runs v3 and v4, holds them. Release
+1.0's figures are run v1's at commit 31f442f. What changed from 1.0: the clock tree stage (root
+buffer at the port, leaf buffers beside their registers, no register on tap nets, gated branches
+balanced, SLVT tree cells above the leaves), hold repaired to a wider margin, and the ECO's routing
+in stepped passes; the RTL, outline, pins, grid and LEF abstract are 1.0's.
 
-| target | specification | 1.1 candidate (run v2, 2cd84ab) | 1.0 (run v1, 31f442f) |
+| target | specification | 1.1 (run v4, 48f23e4) | 1.0 (run v1, 31f442f) |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C | 909 ps, WNS >= 0 at sign-off | setup +22.4 ps (func SS), met at every corner in both modes | +15.0 ps |
 | hold | at least +6 ps at FF, TT and SS in func and shift (1.0: >= 0) | +9.2 ps at FF, +18.4 ps at TT, +29.6 ps at SS, func and shift equal | +3.6 / +13.8 / +19.4 ps |
@@ -43,9 +42,9 @@ abstract are 1.0's.
 | clock slew | at most 60 ps at TT from detailed routing on | 28.2 ps worst of 13,632 register clock pins before the ECO (make clock-slew), 40.7 ps at sign-off; the ECO's clock guard found nothing | 41.4 ps at sign-off, 80.8 ps before the ECO |
 | tree shape | leaf buffers within their registers' box + 5 um, no register on a net driving clock buffers, root buffer within 10 um of the port | 1,398 leaf nets, worst 0.0 um outside; 0 such nets; root buffer input 1.8 um from the port | 37 leaves outside, 2 registers on tap nets, no root buffer |
 | hold buffers | reported against 1.0 | RSZ-0032: 24 (tree stage, last pass only), 340 (global route), 268 (ECO); cells named hold*: 3,729 after the tree stage, 4,069 after global route | RSZ-0032: 2,333 and 114 |
-| routing | no overflow on M1 to M7, a clean detailed route | overflow 0; detailed route clean after 7 iterations (1 h 42 min on 14 threads); 593.0 mm after the ECO | 598.8 mm |
-| ECO routing | only the ECO's nets, well under 30 min on 14 threads | **missed**: 58 min 40 s (peak 20.4 GB); make eco-untouched fails, 383 unlisted nets rerouted | 1 h 48 min (36.2 GB) |
-| ECO repeat | same lines and databases from two clones with a clean environment | repeats: 19 ECO lines equal, 5_4_eco_edit.odb and 5_route.odb equal by MD5 (run v2 and clone B, scripts/eco_repeat.sh); not tried on an Intel machine | did not repeat on an Intel Xeon machine |
+| routing | no overflow on M1 to M7, a clean detailed route | overflow 0; detailed route clean after 7 iterations (1 h 50 min on 14 threads); 593.0 mm after the ECO | 598.8 mm |
+| ECO routing | only the ECO's nets, well under 30 min on 14 threads | **missed**: 48 min 51 s in the router (run v2: 58 min 40 s, peak 20.4 GB); make eco-untouched fails on run v2, 383 unlisted nets rerouted | 1 h 48 min (36.2 GB) |
+| ECO repeat | same lines and databases from two clones with a clean environment | repeats: 19 ECO lines equal, 5_4_eco_edit.odb and 5_route.odb equal by MD5 (scripts/eco_repeat.sh: run v2 against clone B and run v3); run v4, on a later machine of the same kind, made the same two databases by MD5; not tried on an Intel machine | did not repeat on an Intel Xeon machine |
 | scan | every flop on eight clk chains and one ring_clk chain | 13,623 flops on 9 chains; flush passes on all in the final netlist | same |
 | size | about 50,000 placed cells; plan corrected by group to 68,319 (specification, Planned size) | 72,312 synthesized, 80,607 placed and routed | 72,312, 79,539 |
 | macros | nine | nine | nine |
@@ -62,7 +61,7 @@ abstract are 1.0's.
 | power | workload at 909 ps | 88.8 mW (55.1 mW macros, 12.8 mW clock) | 88.3 mW |
 | static IR drop | at most 3% per rail at the 4 x 3 bump alignment | VDD 2.98% (20.87 mV), VSS 2.19% | 2.97%, 2.18% |
 | DRC, LVS, slew | clean, no pin over Liberty's 320 ps | pass | pass |
-| hand-off views | GDS, LEF abstract equal to 1.0's, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | LEF MD5 dbf9c1da4886da05552e99f6bc46052a, the file that release 1.0's flow writes from its own placed database (run n3's record); views check failed on its log in runs v2 and v3; its rule is fixed after 5d4a1bf and `make views` there passes on run v3's databases | pass |
+| hand-off views | GDS, LEF abstract equal to 1.0's, netlist, Liberty SS/TT/FF, SPEF, SDC by mode | pass; LEF MD5 dbf9c1da4886da05552e99f6bc46052a, the file that release 1.0's flow writes from its own placed database (run n3's record). In runs v2 and v3 the check failed on its own log, whose summary line a leak notice had cut; the rule is fixed at 48f23e4 | pass |
 
 ## RTL freeze
 
@@ -82,28 +81,24 @@ report, reserved-track coupling, views), at the frozen outline, and the release 
 database. Release 1.0 stays buildable at 31f442f; the commits after it change the flow from the
 clock tree on for release 1.1.
 
-Release 1.1 is in progress from commit cb2f0d6 on: the same RTL, outline, pins and grid, with the
-clock tree built right in its own stage and an ECO that should route only its nets (runs/, runs c1,
-n1 to n3 and v2). The tree stage puts a BUFx24 root buffer beside the clk port, moves registers
-off the tap nets and leaf buffers to their registers, makes the clk tree's cells above its leaves
-SLVT and brings each gated branch within 12 ps of the ungated registers' mean arrival
-(specification, Clock tree and Vt). Run v2, `make signoff` at 2cd84ab in a fresh clone with a
-clean environment, gives SIGNOFF PASS (28 checks) with every release 1.1 bound met but the clk
-mean insertion (317.5 ps at SS in the sign-off, 339.6 ps in the own clock report, against 300 ps)
-and the ECO's routing (58 min 40 s, and 383 unlisted nets rerouted). Its `make signoff` exited
-with status 2, since two own scripts failed: the clock report on the insertion bound, which was
-not yet listed in signoff/pending, and the views check, which did not find the abstract's summary
-line in its log although the views were right (fixed at 75aa77a; `make views` there passes on run
-v2's databases with the abstract unchanged). Run v3, `make signoff` at 5d4a1bf from a fresh clone,
-rebuilt run v2's databases bit for bit up to 6_final.odb and the netlist and passed the sign-off
-and the release bars again, but its views check failed once more: openroad's stderr reaches the log
-in chunks, so a leak notice can cut the abstract's summary line whatever the flush; the rule now
-matches the line anywhere (the commit after 5d4a1bf; `make views` there passes on run v3's
-databases, and the rule fails on that log with the line taken out). So release 1.1 is not
-declared yet: it needs one `make signoff` from a fresh clone at the commit that carries that fix,
-which changes no input of the flow's stages; the release bars already pass with the pending row on run v2's
-databases (29 checks). Run n3 (f970b94, every tree cell SLVT) failed the sign-off on the VDD drop at
-3.026%; run v2 keeps the leaf drivers LVT and reads 2.98% (runs/, runs n3 and v2).
+Release 1.1 is commit 48f23e4, declared on run v4: the same RTL, outline, pins, grid and LEF
+abstract as 1.0, with the clock tree built right in its own stage (runs/, runs c1, n1 to n3, v2 to
+v4). The tree stage puts a BUFx24 root buffer beside the clk port, moves registers off the tap
+nets and leaf buffers to their registers, makes the clk tree's cells above its leaves SLVT and
+brings each gated branch within 12 ps of the ungated registers' mean arrival (specification, Clock
+tree and Vt). Run v4, one `make signoff` at 48f23e4 in a fresh clone with an empty build folder and
+a clean environment, gives SIGNOFF PASS (28 checks) and exits with status 0: every own script
+passes (scan flush, four-state reset, Vt mix, reserved tracks, floorplan targets, reserved-track
+coupling, views) but the clock report, whose miss of the clk mean insertion (339.6 ps against
+300 ps; 317.5 ps in the sign-off) is the one row of signoff/pending. The release bars pass on its
+database (29 checks). Every release 1.1 bound is met but that insertion and the ECO's routing
+(48 min 51 s in the router, and unlisted nets rerouted), both listed below. Runs v2 (2cd84ab)
+and v3 (5d4a1bf) made the same databases and the same sign-off, but their `make signoff` exited
+with status 2 because the views check did not find the abstract's summary line in its own log: a
+leak notice on openroad's stderr, which reaches the log in chunks, had cut the line. The rule
+matches the line anywhere in the log since 48f23e4, which changes no input of the flow's stages.
+Run n3 (f970b94, every tree cell SLVT) failed the sign-off on the VDD drop at 3.026%; run v2
+keeps the leaf drivers LVT and reads 2.98% (runs/, runs n3 and v2).
 
 Closed: the specification, the interface document, the integration notes and the review table;
 the reference model; the full RTL with its top-level bench, which passes all eleven runs; mutants
@@ -114,7 +109,10 @@ GDS; the own scripts; the RTL freeze (runs/, RTL freeze); the hand-off views and
 (`make views`). Closed in run r6 against run r5: signal slew, port skew, IR drop on both rails,
 DRC, the scan inputs' hold, and the cause of the ECO's routing fault. Closed in run e2: hold at
 every corner, clock slew, and the reserved-track coupling run's hold, by the ECO (runs/, run e2).
-Closed in run v1: the sign-off from one clean run at one commit, and release 1.0.
+Closed in run v1: the sign-off from one clean run at one commit, and release 1.0. Closed in run v4:
+release 1.1, with the tree's shape, clock slew, skew, the port registers, hold of at least +6 ps
+at every corner alone and coupled, setup, the LEF abstract equal to 1.0's, and the ECO's repeat
+on machines of this kind (release 1.1's targets in the table above).
 
 Open:
 - Run v1's ECO did not repeat on another machine of this kind (Intel Xeon at 2.00 GHz, 15 cores,
@@ -125,27 +123,29 @@ Open:
   against 630; its ECO routing, final stage and sign-off were not reached. The cause found in the
   scripts is that release 1.0's clock edits took their nets in the order of their Tcl handles,
   which carry memory addresses; since 6275650 they follow net names, and in run v2 the clock guard
-  edits nothing. Release 1.1's ECO repeats exactly from two clones with a clean environment on
-  this machine (run v2 and clone B: equal lines and MD5 sums), but the repeat has not been tried
+  edits nothing. Release 1.1's ECO repeats exactly from clones with a clean environment on
+  this machine (run v2 against clone B and run v3: equal lines and MD5 sums; run v4 on a later
+  machine of the same kind: equal MD5 sums), but the repeat has not been tried
   on an Intel machine, so the cause of run v1's divergence is not confirmed there.
 - Release 1.0's coupling run's fast hold passes by 0.13 ps and its block alone holds +3.6 ps at
   FF, below the 4 to 6 ps by which the sign-off command's notes on closing (asap7, at 20,000 cells
-  and more) find flat timing worse; run v2 holds +6.22 ps and +9.2 ps there. The block has not been
+  and more) find flat timing worse; release 1.1 holds +6.22 ps and +9.2 ps there (runs v2 and v4). The block has not been
   timed flat inside a top.
-- Release 1.1's clk insertion misses the specification's 300 ps mean at SS: 317.5 ps in run v2's
-  sign-off and 339.6 ps in the own clock report (run n3, every tree cell SLVT: 312.4 and 334.1
+- Release 1.1's clk insertion misses the specification's 300 ps mean at SS: 317.5 ps in the
+  sign-off of runs v2 to v4 and 339.6 ps in the own clock report (run n3, every tree cell SLVT: 312.4 and 334.1
   ps). Three attempts are in: a root buffer beside the port with the tree's faults mended, the
   gated branches balanced against the ungated tree, and SLVT tree cells (runs c1, n1 to n3, v2).
   The tree's depth is the cause (specification, Clock tree and Vt). The bound stays, listed in
   signoff/pending under the clock report; skew (54.8 ps) and the port registers (within 13.4 ps)
   meet theirs.
-- The VDD drop passes with 0.02 points to spare in run v2 (2.98%); run n3, with its leaf drivers
+- The VDD drop passes with 0.02 points to spare in release 1.1 (2.98%, runs v2 to v4); run n3, with its leaf drivers
   SLVT, failed at 3.026%.
 - The ECO's detailed routing: the router counts a marker in every worker of its first two
   iterations (FlexDRWorker::initMarkers) and so visits the whole die in both, whatever the ECO
   touched. Run v2's ECO routing took 58 min 40 s at a peak of 20.4 GB (iterations of 27.8, 29.7
   and 0.2 min), with its second iteration on workers of 21 gcells shifted by half a worker; run
-  n3's took 1 h 22 min and run v1's 1 h 48 min, against the 30 minutes aimed at. The flow's
+  n3's took 1 h 22 min, run v1's 1 h 48 min, run v3's 44 min 14 s and run v4's 48 min 51 s,
+  against the 30 minutes aimed at. The flow's
   scripts found no way to confine this router to the ECO's nets (runs n3 and v2).
 - The ECO does not route only its own nets: make eco-untouched fails on run v2 with 2,299 unlisted
   nets changed, of which 383 have other wires (4 of them clock nets), rerouted by the router's
@@ -155,13 +155,14 @@ Open:
   repair's last pass; the database holds 3,729 cells named hold* after the tree stage and 4,069
   after global route (RSZ-0032: 340), and the ECO adds 268. Release 1.0's figures (2,333 and 114)
   are RSZ-0032's and were not counted in its databases.
-- Detailed routing takes 1 h 42 min on 14 threads alone (run v2), with a peak of 33.1 GB; the whole
-  `make signoff` takes 4 h 2 min (run v2; run v1: 5 h 42 min).
-- Power is 88.3 mW at the workload, against the specification's estimate of 55 mW. The sign-off
+- Detailed routing takes 1 h 50 min on 14 threads alone (run v4), with a peak of 33.3 GB; the whole
+  `make signoff` takes 3 h 53 min (run v4; run v2: 4 h 2 min, run v1: 5 h 42 min).
+- Power is 88.8 mW at the workload in release 1.1 (88.3 mW in 1.0), against the specification's estimate of 55 mW. The sign-off
   counts each macro's own Liberty power at the workload's activity and adds the specification's
   figure (the locked macro_mw) on top, 55.1 mW for the nine macros against the 15.3 mW that the
   requirements give them. The IR drop is judged at that power.
-- The block is 59% over the requirements' cell count (79,539 routed cells against about 50,000);
+- The block is 61% over the requirements' cell count (80,607 routed cells in release 1.1 against
+  about 50,000; 79,539 in 1.0);
   the plan is corrected by group to the trial synthesis (specification, Planned size). Area
   recovery in mapping and control is not done.
 - With the sign-off command's second mutant draw (--seed 2), one mutant survives:
