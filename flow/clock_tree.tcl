@@ -484,6 +484,74 @@ proc clock_tree::balance {port delay_master tolerance_ps raise rounds} {
 }
 
 
+# The leaf drivers stay LVT for the supply drop, and the tree above them lands their inputs over
+# about 60 ps (trial t1c at global route: 315 to 375 ps). Each leaf whose registers' mean lies
+# more than the tolerance from the mean of every register of the network tries the next
+# threshold flavour that moves it back, SLVT when late and RVT when early, and keeps it only if
+# its registers then lie nearer the mean; the flavours share footprint and pins, so nothing moves.
+# The caller loads the parasitics: global-route ones, since the placement estimate put the
+# latest and earliest leaves elsewhere than the routed run did.
+proc clock_tree::trim_leaves {port tolerance_ps} {
+  set db [ord::get_db]
+  set leaves {}
+  set sum 0.0
+  set count 0
+  foreach net [nets $port] {
+    set registers [leaf_registers $net]
+    if {![llength $registers]} {
+      continue
+    }
+    set arrivals [lmap iterm $registers {pin_arrival $iterm}]
+    set sum [expr {$sum + [tcl::mathop::+ {*}$arrivals]}]
+    incr count [llength $arrivals]
+    lappend leaves [list $net $registers]
+  }
+  if {!$count} {
+    utl::error FLW 955 "no leaf registers below $port"
+  }
+  set mean [expr {$sum / $count}]
+  set earliest [tcl::mathfunc::min {*}[lmap leaf $leaves {tcl::mathfunc::min {*}[lmap iterm [lindex $leaf 1] {pin_arrival $iterm}]}]]
+  set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {tcl::mathfunc::max {*}[lmap iterm [lindex $leaf 1] {pin_arrival $iterm}]}]]
+  set late 0
+  set early 0
+  set kept_back 0
+  foreach leaf $leaves {
+    lassign $leaf net registers
+    set offset [expr {[mean_arrival $registers] - $mean}]
+    set inst [[$net getFirstOutput] getInst]
+    set old [$inst getMaster]
+    if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} [$old getName] -> cell flavour]} {
+      continue
+    }
+    if {$offset > $tolerance_ps} {
+      set next [dict get {R L L SL SL SL} $flavour]
+    } elseif {$offset < -$tolerance_ps} {
+      set next [dict get {SL L L R R R} $flavour]
+    } else {
+      continue
+    }
+    if {$next eq $flavour} {
+      continue
+    }
+    set master [$db findMaster ${cell}_ASAP7_75t_$next]
+    if {$master eq "NULL"} {
+      utl::error FLW 956 "no $next flavour of [$old getName]"
+    }
+    $inst swapMaster $master
+    if {abs([mean_arrival $registers] - $mean) >= abs($offset)} {
+      $inst swapMaster $old
+      incr kept_back
+    } elseif {$offset > 0} {
+      incr late
+    } else {
+      incr early
+    }
+  }
+  utl::info FLW 957 [format "%s: %d leaves, registers %.1f to %.1f ps, mean %.1f ps; beyond %.1f ps, %d late leaf drivers one flavour faster, %d early ones one slower, %d kept as they were" \
+    $port [llength $leaves] $earliest $latest $mean $tolerance_ps $late $early $kept_back]
+  return [list $late $early]
+}
+
 # clock cells of a network to another threshold flavour, which shares their footprint and pins;
 # the drivers of leaf nets keep theirs
 proc clock_tree::swap_vt {port flavour} {

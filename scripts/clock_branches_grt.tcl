@@ -1,7 +1,7 @@
 # clk register arrivals and gated branch offsets at SS with global-route parasitics, for judging a
 # tree before detailed routing; the placement estimates read long leaves early
 
-foreach name {CLOCK_GRT_ODB CLOCK_GRT_SDC CLOCK_GRT_LIBS CLOCK_GRT_LAYERS} {
+foreach name {CLOCK_GRT_ODB CLOCK_GRT_SDC CLOCK_GRT_LIBS CLOCK_GRT_LAYERS CLOCK_GRT_ROUTING} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "clock_branches_grt: $name is not set"
     exit 1
@@ -17,7 +17,15 @@ foreach lib $::env(CLOCK_GRT_LIBS) {
 }
 read_db $::env(CLOCK_GRT_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+# the global route stage's layers: signals from the lowest routing layer, the clock from its own
+# lowest layer. Read with the clock on M2 to M7 instead, trial t1c's tree put its latest and
+# earliest registers elsewhere than the routed run did.
+if {[llength $::env(CLOCK_GRT_ROUTING)] != 3} {
+  puts "clock_branches_grt: CLOCK_GRT_ROUTING is not three layers: $::env(CLOCK_GRT_ROUTING)"
+  exit 1
+}
+lassign $::env(CLOCK_GRT_ROUTING) lowest highest clock_lowest
+set_routing_layers -signal $lowest-$highest -clock $clock_lowest-$highest
 source $::env(CLOCK_GRT_LAYERS)
 global_route -allow_congestion
 set ::clock_tree_built 1

@@ -43,6 +43,7 @@ CLOCK_GRT_INPUT ?= $(SCRIPTS_RESULTS)/5_1_grt.odb
 clock-grt:
 	CLOCK_GRT_ODB=$(CLOCK_GRT_INPUT) CLOCK_GRT_SDC=constraints/limay_pce_func.sdc \
 	CLOCK_GRT_LAYERS=flow/grt_layers.tcl FLOW_HOME=$(FLOW_HOME) \
+	CLOCK_GRT_ROUTING="$$(for name in MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER; do $(ORFS) print-$$name | sed -n "s/^$$name: //p"; done)" \
 	CLOCK_GRT_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
 	openroad -exit -no_splash -threads 4 scripts/clock_branches_grt.tcl
 
