@@ -86,7 +86,7 @@ export HOLD_SLACK_MARGIN = 10
 # global routing: capacity by layer, then slack and size once the flow's repair has run on the
 # routed parasitics
 export PRE_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/grt_trim.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/stage_report.tcl
 
 # final report and GDS. The macros are abstracts without layout, in the GDS as empty cells.
 export PRE_FINAL_REPORT_TCL = $(LIMAY_FLOW)/final_prepare.tcl
