@@ -484,6 +484,75 @@ proc clock_tree::balance {port delay_master tolerance_ps raise rounds} {
 }
 
 
+# The leaf drivers stay LVT for the supply drop, and the tree above them lands their inputs over
+# about 60 ps (trial t1c at global route: 349 to 419 ps at the registers). In each pass, every
+# leaf whose registers' mean lies more than the tolerance from the mean of every register of the
+# network takes the next threshold flavour that moves it back, SLVT when late and RVT when early;
+# a flavour shares its footprint and pins, so nothing moves. The parasitics are then estimated
+# again with the caller's command before the next pass reads the arrivals: read straight after
+# a swap, the nets around it had lost their parasitics (one leaf 57 ps early; estimated again,
+# 9.9 ps for LVT to SLVT and 11.2 ps for LVT to RVT, trial t7).
+proc clock_tree::leaf_arrivals {port} {
+  set leaves {}
+  foreach net [nets $port] {
+    set registers [leaf_registers $net]
+    if {[llength $registers]} {
+      lappend leaves [list $net [lmap iterm $registers {pin_arrival $iterm}]]
+    }
+  }
+  if {![llength $leaves]} {
+    utl::error FLW 955 "no leaf registers below $port"
+  }
+  return $leaves
+}
+
+proc clock_tree::trim_leaves {port tolerance_ps passes estimate} {
+  set db [ord::get_db]
+  for {set pass 0} {$pass <= $passes} {incr pass} {
+    set leaves [leaf_arrivals $port]
+    set all [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set spread [format "registers %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean]
+    if {$pass == $passes} {
+      utl::info FLW 957 "$port after $passes passes: $spread"
+      break
+    }
+    set faster 0
+    set slower 0
+    foreach leaf $leaves {
+      lassign $leaf net arrivals
+      set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+      set inst [[$net getFirstOutput] getInst]
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} $name -> cell flavour]} {
+        continue
+      }
+      if {$offset > $tolerance_ps} {
+        set next [dict get {R L L SL SL SL} $flavour]
+      } elseif {$offset < -$tolerance_ps} {
+        set next [dict get {SL L L R R R} $flavour]
+      } else {
+        continue
+      }
+      if {$next eq $flavour} {
+        continue
+      }
+      set master [$db findMaster ${cell}_ASAP7_75t_$next]
+      if {$master eq "NULL"} {
+        utl::error FLW 956 "no $next flavour of $name"
+      }
+      $inst swapMaster $master
+      if {$offset > 0} {
+        incr faster
+      } else {
+        incr slower
+      }
+    }
+    utl::info FLW 957 "$port pass [expr {$pass + 1}]: $spread; beyond $tolerance_ps ps, $faster late leaf drivers one flavour faster, $slower early ones one slower"
+    uplevel #0 $estimate
+  }
+}
+
 # clock cells of a network to another threshold flavour, which shares their footprint and pins;
 # the drivers of leaf nets keep theirs
 proc clock_tree::swap_vt {port flavour} {

@@ -86,7 +86,9 @@ export HOLD_SLACK_MARGIN = 10
 # global routing: capacity by layer, then slack and size once the flow's repair has run on the
 # routed parasitics
 export PRE_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/stage_report.tcl
+# Trial t7d's trim of the clk leaf drivers at the end of global route (flow/grt_trim.tcl) runs
+# only with LIMAY_LEAF_TRIM=1: it has no routed run yet (runs/, release 1.2's tree trials).
+export POST_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/$(if $(filter 1,$(LIMAY_LEAF_TRIM)),grt_trim.tcl,stage_report.tcl)
 
 # final report and GDS. The macros are abstracts without layout, in the GDS as empty cells.
 export PRE_FINAL_REPORT_TCL = $(LIMAY_FLOW)/final_prepare.tcl

@@ -290,6 +290,89 @@ take hold cells and squeeze the margin of the paths into them (the ECO inserted 
 buffers). Hold cells fall by 40% but stay above 2,200, mostly in the class "other", which follows
 the same skew. The tree is what is left to mend before a release run.
 
+Trial t7: where the routed skew lies, and a trim of the leaf drivers
+--------------------------------------------------------------------
+
+``make clock-grt`` (c99acc4) routed the clock on M2 to M7. The flow's global route stage takes the
+platform's setting, the clock from MIN_CLK_ROUTING_LAYER (M5) to M7. Trial t1c's tree
+(4_cts.odb) read in four ways, at SS, against the own clock report of its routed run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading of trial t1c's tree
+     - clk mean
+     - min to max
+     - 1st to 99th percentile
+     - earliest / latest registers
+   * - placement estimate, clock at M5's resistance (the balance's)
+     - 374.8 ps
+     - 342.7 to 420.7 ps (78.0)
+     - 353.9 to 404.1 ps
+     - array row 1 / array row 0
+   * - global route, clock on M2 to M7 (c99acc4's make clock-grt)
+     - 431.2 ps
+     - 390.3 to 540.5 ps (150.2)
+     - 395.6 to 486.8 ps
+     - loader / array row 0
+   * - global route, clock on M5 to M7 (the flow's)
+     - 380.3 ps
+     - 353.0 to 424.8 ps (71.8)
+     - 359.5 to 408.1 ps
+     - weight slot 0 / read manager beat data
+   * - routed, extracted (own clock report, 6_final.spef)
+     - 338.5 ps
+     - 305.6 to 373.4 ps (67.9)
+     - 314.8 to 363.4 ps
+     - array row 1 and weight slot 0 / read manager beat data
+
+Only the flow's global route names the routed run's extremes, and its gated branches lie
+7.4 ps later than the routed ones on average (standard deviation 4.2 ps over the 81 branches,
+against the ungated mean). ``make clock-grt`` now takes the stage's layers (e7c9331), and the
+earlier readings in this record (trials t1c to t6 and run v4's calibration) were made with the
+clock on M2 to M7; their ordering of the trials stands, their branch figures do not.
+
+In the routed run the gated branches lie from -21.0 to +12.3 ps around the ungated mean
+(343.5 ps), and the ungated registers alone spread from 329.7 to 373.4 ps: the skew is set by
+leaves, not by the balance of the branches. The latest registers are about 120 of the read
+manager's beat data (370 to 373 ps), ungated; the earliest are in weight slot 0 and array row 1.
+At global route the LVT leaf drivers take 37 to 48 ps and their inputs arrive from 315 to 376 ps.
+
+A trim of the leaf drivers by threshold flavour was tried: each leaf whose registers' mean lies
+beyond a tolerance from the mean of every register takes the next faster flavour when late (LVT to
+SLVT) or the next slower one when early (LVT to RVT). A flavour keeps the footprint and pins, so
+no cell moves and no route changes.
+
+- t7a, at the tree stage after the restitch, each swap kept only if its leaf then read nearer the
+  mean: the stage read 352.2 to 430.2 ps before and 343.4 to 397.8 ps after three passes, but
+  ``make clock-grt`` on the 4_cts.odb it wrote read 361.3 to 436.2 ps, with array row 0's leaves
+  made RVT and 54 ps late.
+- t7b, at the end of the global route stage (POST_GLOBAL_ROUTE_TCL), the same rule: the stage read
+  349.1 to 418.8 ps before and 342.4 to 393.1 ps after, ``make clock-grt`` on its 5_1_grt.odb
+  359.8 to 440.6 ps, and slow setup fell from +0.1 to -11.8 ps.
+- The cause, on trial t1c's tree: read straight after a swap, the nets around the swapped cell
+  had lost their parasitics. One leaf driver's swap from LVT to SLVT read its output 57 ps earlier
+  and its input 34 ps earlier; with the parasitics estimated again, its output was 9.9 ps earlier
+  and its input unchanged. A swap from LVT to RVT made another leaf 11.2 ps later.
+- t7c, the trim in passes with the parasitics estimated again after each, offline on trial t1c's
+  tree with the flow's global route: 353.0 to 424.8 ps (71.8) to 363.3 to 415.4 ps (52.1, 1st to
+  99th percentile 369.3 to 399.9 ps) with a tolerance of 6 or 8 ps, a fresh ``make clock-grt`` on
+  the written database reading the same. One pass does most of it; the latest leaves are SLVT
+  then and have no faster flavour.
+- t7d, t7c's trim at the end of the global route stage, with a tolerance of 8 ps and three
+  passes, then hold repair (48 buffers), legalization and the new nets' routes in the stage's own
+  order, and the guides written again: the stage read 349.1 to 418.8 ps before and 360.0 to
+  412.1 ps after the passes (627 leaf drivers swapped in the first pass, 282 faster and 345
+  slower; 42 more in the next two). ``make clock-grt`` on the 5_1_grt.odb it wrote read 359.7 to
+  420.6 ps (60.9 ps; 1st to 99th percentile 370.0 to 406.4 ps, against 71.8 and 48.6 ps
+  untrimmed). Slow setup at the stage's end was -7.8 ps (TNS -31.9 ps) against +0.1 ps.
+  repair_timing -hold stopped with EST-0104 after the swaps unless the parasitics were estimated
+  from placement once before the global-route ones.
+
+t7d was not routed. The release run of release 1.2 (run r5, e7c9331) was started before t7d and
+does not trim its leaves, so it is expected to repeat trial t1c's tree; the trim stays outside
+the flow until it has a routed run that shows the skew, setup and hold at sign-off.
+
 What was not done
 -----------------
 
