@@ -7,8 +7,8 @@
 # and earliest registers (71.8 ps there, 67.9 ps routed). A threshold flavour keeps the cell's
 # footprint and pins, so no route changes. On trial t1c's tree, three passes with a tolerance of
 # 8 ps took the stage's reading from 69.7 to 52.1 ps, and a fresh global route of the database
-# written after the hold repair read 60.9 ps; slow setup at the stage's end fell from +0.1 to
-# -7.8 ps. Not yet routed.
+# written after the hold repair read 60.9 ps (79.0 ps untrimmed, which routed to 65.2 ps at
+# sign-off); slow setup at the stage's end fell from +0.1 to -7.8 ps. Not yet routed.
 source $::env(LIMAY_FLOW)/clock_tree.tcl
 clock_tree::trim_leaves clk 8 3 {estimate_parasitics -global_routing}
 

@@ -364,8 +364,10 @@ no cell moves and no route changes.
   order, and the guides written again: the stage read 349.1 to 418.8 ps before and 360.0 to
   412.1 ps after the passes (627 leaf drivers swapped in the first pass, 282 faster and 345
   slower; 42 more in the next two). ``make clock-grt`` on the 5_1_grt.odb it wrote read 359.7 to
-  420.6 ps (60.9 ps; 1st to 99th percentile 370.0 to 406.4 ps, against 71.8 and 48.6 ps
-  untrimmed). Slow setup at the stage's end was -7.8 ps (TNS -31.9 ps) against +0.1 ps.
+  420.6 ps (60.9 ps; 1st to 99th percentile 370.0 to 406.4 ps). The same reading of trial
+  t1c's untrimmed 5_1_grt.odb is 349.3 to 428.3 ps (79.0 ps; 360.8 to 415.5 ps), and that run
+  routed to 67.9 ps in the own clock report and 65.2 ps at sign-off. Slow setup at the stage's
+  end was -7.8 ps (TNS -31.9 ps) against +0.1 ps.
   repair_timing -hold stopped with EST-0104 after the swaps unless the parasitics were estimated
   from placement once before the global-route ones.
 
