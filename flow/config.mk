@@ -38,6 +38,11 @@ export ABC_AREA = 0
 -include $(WORK_HOME)/outline.mk
 export POST_FLOORPLAN_TCL = $(LIMAY_FLOW)/scan_replace.tcl
 export IO_CONSTRAINTS = $(LIMAY_FLOW)/pins.tcl
+# Every pin where release 1.0 put it, so that the LEF abstract stays release 1.0's: place_pins
+# followed the netlist, and release 1.2's moved pins along their edges (trial t1c's abstract
+# differed from release 1.0's in 3,777 diff lines). With every pin placed at the floorplan, the
+# io_placement step keeps them, and pins.tcl's regions, which they meet, only document the plan.
+export FOOTPRINT_TCL = $(LIMAY_FLOW)/pins_frozen.tcl
 export MACRO_PLACEMENT_TCL = $(LIMAY_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -86,8 +91,9 @@ export HOLD_SLACK_MARGIN = 10
 # global routing: capacity by layer, then slack and size once the flow's repair has run on the
 # routed parasitics
 export PRE_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/grt_layers.tcl
-# Trial t7d's trim of the clk leaf drivers at the end of global route (flow/grt_trim.tcl) runs
-# only with LIMAY_LEAF_TRIM=1: it has no routed run yet (runs/, release 1.2's tree trials).
+# The clk leaf drivers are trimmed at the end of global route (flow/grt_trim.tcl; runs/, release
+# 1.2's tree trials, trial t7d); LIMAY_LEAF_TRIM=0 leaves them as the tree stage built them.
+LIMAY_LEAF_TRIM ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(LIMAY_FLOW)/$(if $(filter 1,$(LIMAY_LEAF_TRIM)),grt_trim.tcl,stage_report.tcl)
 
 # final report and GDS. The macros are abstracts without layout, in the GDS as empty cells.

@@ -1,7 +1,6 @@
-# Trial only (LIMAY_LEAF_TRIM=1; runs/, release 1.2's tree trials, trial t7d): after the global
-# route stage's repairs, the clk leaf drivers trimmed by threshold flavour at the stage's own
-# global-route parasitics, the hold misses that this makes repaired, and the route guides written
-# again for the detailed router.
+# After the global route stage's repairs, the clk leaf drivers trimmed by threshold flavour at the
+# stage's own global-route parasitics, the hold misses that this makes repaired, and the route
+# guides written again for the detailed router (runs/, release 1.2's tree trials, trial t7d).
 #
 # At trial t1c's tree only global route with the clock on M5 to M7 named the routed run's latest
 # and earliest registers (71.8 ps there, 67.9 ps routed). A threshold flavour keeps the cell's

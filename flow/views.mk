@@ -59,13 +59,16 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(corner).libs): $(VIEWS_WORK)/%
 	test -s $@.tmp
 	mv $@.tmp $@
 
-# abstract
+# abstract, and release 1.0's MD5 of it (runs/, runs n3 and v4)
+VIEWS_LEF_MD5 := dbf9c1da4886da05552e99f6bc46052a
 $(VIEWS_OUT)/limay_pce.lef: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_SCRIPTS)/abstract.py
 	mkdir -p $(VIEWS_WORK)
 	@$(call views_run,abstract,openroad -python -exit -no_splash $(VIEWS_SCRIPTS)/abstract.py $< $@.tmp)
 	# openroad's stderr is block-buffered, so SWIG's leak notices reach the log in chunks and the
 	# summary line (one write on stdout) can start in the middle of a notice: match it anywhere
 	grep -o 'abstract: [0-9][0-9]* signal pins.*' $(VIEWS_WORK)/abstract.log
+	# the abstract stays release 1.0's byte for byte (the pins are frozen, flow/pins_frozen.tcl)
+	scripts/check_lef_md5.sh $@.tmp $(VIEWS_LEF_MD5)
 	mv $@.tmp $@
 
 # Timing models are written from the func constraints without the port drivers, because
