@@ -245,6 +245,51 @@ at both corners once a clock tree exists.
      - 0
      - clean
      - 80,607 cells
+   * - h1
+     - 14dd488
+     - release 1.1's hold cells by path class and power by unit and kind, on run v4's databases
+     - 
+     - 
+     - 5,420 hold cells in the final database
+     - 
+     - 
+     - 
+   * - w1
+     - f48eaa4
+     - make signoff of release 1.2's frozen RTL, stopped in detailed routing (tree unbalanced)
+     - 
+     - 
+     - 2,634 hold cells after global route
+     - 0
+     - not finished
+     - 64,884 cells synthesized
+   * - t1c
+     - 36479b6
+     - run w1's scan database, tree stage with the buffer raise, routed and signed off; the record check fails (runs/signoff.csv is 1.1's), skew 65.2 ps and FF hold +4.4 ps miss, abstract not 1.0's
+     - +17.7 (sign-off)
+     - 0
+     - +24.2 SS, +4.4 FF (sign-off)
+     - 0
+     - clean
+     - 71,583 cells
+   * - t7
+     - 7866fd9
+     - trial t1c's tree read at global route with the flow's clock layers; leaf drivers trimmed by threshold flavour at global route (t7d: 60.9 ps against 79.0 ps at global route)
+     - -7.8 (t7d, global route)
+     - -31.9
+     - +19.1 SS, +10.0 FF
+     - 0
+     - not routed
+     - 
+   * - v5
+     - e7c9331
+     - release run of 1.2 from a fresh clone, stopped in global route: its pins, like trial t1c's, were not release 1.0's
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - trial t1c's databases up to the tree stage
 
 Release 1.0
 -----------
@@ -296,4 +341,7 @@ Records
   clone.
 - Release run of 1.1 from a clean clone (run v3), which rebuilt run v2's databases.
 - Release 1.1: release run from a clean clone at 48f23e4 (run v4).
+- Release 1.1's hold cells by path class and power by unit and kind (run h1).
+- Release 1.2's first run and the tree trials (runs w1, t1a to t7, v5), with trial t1c routed and
+  signed off, the global-route reading of the clock and the leaf trim, and the abstract's pins.
 - RTL freeze.

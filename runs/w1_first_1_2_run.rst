@@ -375,6 +375,33 @@ t7d was not routed. The release run of release 1.2 (run r5, e7c9331) was started
 does not trim its leaves, so it is expected to repeat trial t1c's tree; the trim stays outside
 the flow until it has a routed run that shows the skew, setup and hold at sign-off.
 
+The abstract: trial t1c's pins moved
+------------------------------------
+
+Trial t1c's views (``make views`` in its sign-off checks) passed the views check, but its LEF
+abstract is not release 1.0's: MD5 1196e807d1b4bed834cdc8c64e0749fa against
+dbf9c1da4886da05552e99f6bc46052a, 3,777 lines of diff, every one a pin rectangle moved along its
+edge (the first, a west-edge pin, from y = 153.024 to 154.560 um). The flow placed the pins with
+place_pins in its io_placement step, which follows the netlist; releases 1.0 and 1.1 had the same
+netlist, so their pins and abstracts agreed, and release 1.2's netlist moved them. The views check
+looks at edges, layers, pin names and the reserved tracks, not at positions, and the sign-off
+command judges no pin position, so nothing failed. Its hand-off SDC differs from run v4's in its
+reference register only (-reference_pin, u_array.row[2].slices[82] in run v4).
+
+From 2e7fb25 every pin is placed at the floorplan where release 1.0 put it: flow/pins_frozen.tcl,
+written by scripts/freeze_pins.sh from run v4's io_placement output (write_pin_placement), is the
+flow's FOOTPRINT_TCL, so the io_placement step keeps the pins. ``make views`` now fails unless the
+abstract's MD5 is release 1.0's (scripts/check_lef_md5.sh: FAIL on trial t1c's abstract, PASS on
+run v4's).
+
+Run v5, the release run of release 1.2 at e7c9331 (``make signoff`` in a fresh clone with an
+empty build folder and a clean environment, started 05:25), repeated trial t1c's databases by
+MD5 up to the tree stage (2_floorplan.odb 9e961182, 3_place.odb ec6298f0, 3_scan.odb 998af38d,
+4_cts.odb 7bb1585b), and was stopped in its global route stage once the abstract was found to
+differ: its pins were trial t1c's. A first start at 59f1b6d, whose global route stage trimmed the
+leaf drivers without estimating the parasitics again, had been stopped after twelve minutes
+(trial t7b). Neither reached a sign-off.
+
 What was not done
 -----------------
 

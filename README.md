@@ -214,17 +214,34 @@ gives 1.1's figures. What stands so far, by commit and run:
 | coupling run, fast hold | **+3.32 ps** | +6.22 ps | trial t1c |
 | clk skew, sign-off / own | **65.2 / 67.9 ps** (bound 60) | 54.8 / 57.9 | trial t1c |
 | sign-off | 28 checks pass; `record` fails because runs/signoff.csv holds 1.1's figures | SIGNOFF PASS | trial t1c |
+| LEF abstract | **not 1.0's** (MD5 1196e807d1b4bed834cdc8c64e0749fa; pins moved), pins frozen from 2e7fb25 | dbf9c1da4886da05552e99f6bc46052a, 1.0's | trial t1c, `make views` |
+| clk skew at global route, flow's layers | 60.9 ps with the leaf trim (trial t7d), 79.0 ps without | | `make clock-grt` |
 
 Release 1.1's hold cells and power were split by class and unit first (runs/, run h1): the final
 database holds 5,420 hold cells, 3,470 of them on scan links across clock branches, and the
 macros carry 54% of the power. Trial t1c (36479b6, the tree stage onward from run w1's scan
 database) was routed and signed off (runs/, run w1): cells, power and IR drop meet release 1.2's
-targets. Open for 1.2: the tree. Its map queue row gates sit at the south edge, 70 um from the
-builder's buffer that feeds them, and come out late once routed, so skew (65.2 ps), FF hold
-(+4.4 ps, +3.32 ps coupled) and the hold cell count (3,261) miss. The balance reads the tree with
-placement parasitics, which undo a fix that global-route parasitics confirm (trials t5 and t6);
-it has to read the global route's parasitics (`make clock-grt` measures them). Then the release
-run, its record of runs/signoff.csv with `--record`, the `--release` bars and the layout picture.
+targets; skew (65.2 ps), FF hold (+4.4 ps, +3.32 ps coupled) and the hold cell count (3,261) miss.
+
+What the later trials found (runs/, run w1, trial t7 and the abstract's pins):
+- `make clock-grt` had routed the clock on M2 to M7; the flow's global route puts it on M5 to M7,
+  and read that way trial t1c's tree names the routed run's latest and earliest registers (read
+  manager beat data, ungated, +30 ps; weight slot 0 and array row 1). The routed skew is set by
+  leaves, not by the gated branches' balance (branches within -21.0 to +12.3 ps of the ungated
+  mean, routed). The earlier readings of the map queue rows as the late branches came from the
+  wrong layers.
+- A trim of the clk leaf drivers by threshold flavour at the end of global route (LVT to SLVT when
+  late, LVT to RVT when early, in passes with the parasitics estimated again; flow/grt_trim.tcl)
+  took trial t1c's tree from 79.0 to 60.9 ps at global route (trial t7d). It has not been routed
+  yet.
+- Trial t1c's LEF abstract was not release 1.0's: place_pins followed the new netlist and moved
+  pins along their edges. No check looked at pin positions. From 2e7fb25 the pins are frozen at
+  release 1.0's places (flow/pins_frozen.tcl) and `make views` fails unless the abstract's MD5 is
+  release 1.0's. The release run started at e7c9331 (run v5) was stopped in global route for this.
+
+Open for 1.2: the release run (run v6, `make signoff` at 2e7fb25 from a fresh clone, started
+05:52 on 23 December) with the pins frozen and the leaf trim on; its sign-off, `--record` and
+`--release`, the layout picture and the integration notes' figures follow from it.
 
 ## Use
 
