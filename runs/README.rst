@@ -290,6 +290,15 @@ at both corners once a clock tree exists.
      - 
      - not routed
      - trial t1c's databases up to the tree stage
+   * - v6
+     - 2e7fb25
+     - release run of 1.2 from a fresh clone, stopped in placement: the frozen pins were drawn 0.001 um short (225 of 725)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
 
 Release 1.0
 -----------
@@ -342,6 +351,6 @@ Records
 - Release run of 1.1 from a clean clone (run v3), which rebuilt run v2's databases.
 - Release 1.1: release run from a clean clone at 48f23e4 (run v4).
 - Release 1.1's hold cells by path class and power by unit and kind (run h1).
-- Release 1.2's first run and the tree trials (runs w1, t1a to t7, v5), with trial t1c routed and
+- Release 1.2's first run and the tree trials (runs w1, t1a to t7, v5, v6), with trial t1c routed and
   signed off, the global-route reading of the clock and the leaf trim, and the abstract's pins.
 - RTL freeze.

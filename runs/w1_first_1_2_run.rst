@@ -388,11 +388,17 @@ looks at edges, layers, pin names and the reserved tracks, not at positions, and
 command judges no pin position, so nothing failed. Its hand-off SDC differs from run v4's in its
 reference register only (-reference_pin, u_array.row[2].slices[82] in run v4).
 
-From 2e7fb25 every pin is placed at the floorplan where release 1.0 put it: flow/pins_frozen.tcl,
-written by scripts/freeze_pins.sh from run v4's io_placement output (write_pin_placement), is the
-flow's FOOTPRINT_TCL, so the io_placement step keeps the pins. ``make views`` now fails unless the
-abstract's MD5 is release 1.0's (scripts/check_lef_md5.sh: FAIL on trial t1c's abstract, PASS on
-run v4's).
+From 2e7fb25 every pin is placed at the floorplan where release 1.0 put it, by the flow's
+FOOTPRINT_TCL (flow/pins_frozen.tcl), so the io_placement step keeps the pins. ``make views`` now
+fails unless the abstract's MD5 is release 1.0's (scripts/check_lef_md5.sh: FAIL on trial t1c's
+abstract, PASS on run v4's). At 2e7fb25 the file held the place_pin commands of run v4's
+io_placement output (write_pin_placement); run v6, ``make signoff`` at 2e7fb25 from a fresh clone
+started 05:52, placed them, but place_pin snapped them again and drew 225 of the 725 pins 0.001
+um shorter (0.069 against 0.070 um on M6): its floorplan's abstract was
+e0efc96427069f01ab08f20183330720, and run v6 was stopped in placement. From the next commit the
+file is written by scripts/freeze_pins.py from run v4's placed database, each pin's layer and
+rectangle in database units; sourced on trial t1c's floorplan, it gives an abstract with release
+1.0's MD5 (dbf9c1da4886da05552e99f6bc46052a).
 
 Run v5, the release run of release 1.2 at e7c9331 (``make signoff`` in a fresh clone with an
 empty build folder and a clean environment, started 05:25), repeated trial t1c's databases by
