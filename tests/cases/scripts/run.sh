@@ -222,5 +222,14 @@ spef fail truncated "ends inside the section of net chip_track_0"
 expect fail coupling_spef_count "has 1 track nets, 2 were added" \
   python3 scripts/reserved_coupling_spef.py $cases/coupling_pass.spef build/scripts/coupling/spef_pass --tracks 2
 
+# the abstract's MD5 against the one that every release keeps (tests/cases/scripts/lef_md5.lef is
+# a short abstract written for this test)
+expect pass lef_md5_equal "check_lef_md5: PASS, MD5 6d564921b254ceb49b5298f3ee8f6f22" \
+  scripts/check_lef_md5.sh $cases/lef_md5.lef 6d564921b254ceb49b5298f3ee8f6f22
+expect fail lef_md5_other "the abstract's MD5 is 6d564921b254ceb49b5298f3ee8f6f22, not dbf9c1da4886da05552e99f6bc46052a" \
+  scripts/check_lef_md5.sh $cases/lef_md5.lef dbf9c1da4886da05552e99f6bc46052a
+expect fail lef_md5_missing "check_lef_md5: FAIL, no abstract at $cases/no_such.lef" \
+  scripts/check_lef_md5.sh $cases/no_such.lef dbf9c1da4886da05552e99f6bc46052a
+
 echo "scripts test: $wrong wrong"
 test $wrong -eq 0
