@@ -728,6 +728,14 @@ There are 472 signal pins on the west edge (292 for the coordinate stream, 180 f
 manager), 131 on the east edge and 122 on the south edge. Pins use M4 and M6 on the west and east
 edges and M5 on the south edge. No pin is on M7, M8 or M9.
 
+The pins are frozen at release 1.0's places, so that the LEF abstract, and with it the top's
+floorplan and routing, stays release 1.0's in every later release. Releases 1.0 and 1.1 let the
+pin placer choose each pin's place within its edge's region, and it followed the netlist; release
+1.2's netlist moved the pins along their edges (trial t1c). From release 1.2 on the floorplan step
+places every signal pin as a copy of release 1.0's rectangle (flow/pins_frozen.tcl, written by
+scripts/freeze_pins.py from release 1.1's placed database), and the views fail unless the
+abstract's MD5 is release 1.0's (dbf9c1da4886da05552e99f6bc46052a).
+
 
 Power grid and reserved tracks
 ==============================
@@ -841,6 +849,16 @@ buffer at the port with the tree's faults mended, the gated branches balanced ag
 ungated tree, SLVT tree cells; runs c1, n1 to n3 and v2). The skew bound is met (54.8 ps in run
 v2's sign-off). The README gives the sign-off's figures. The top balances against the arrival
 that the Liberty views carry.
+
+Release 1.2 puts about 3,200 more registers behind clock gates, and its routed runs miss the
+skew bound: 67.9 ps in the own clock report of trial t1c (the tree stage's buffer raise and
+balance) and 60.3 ps in run v7, which also trims the leaf drivers by threshold flavour at global
+route. Read with the global route's parasitics, the spread is set by leaves, not by the gated
+branches' balance: by a few leaves on one upper net of the register tree spread over about
+92 x 67 um (run v7), or by ungated leaves at the read manager (trial t1c). The bound stays;
+the attempts and figures are in runs/ (run w1, trial t7; run v7) and the README. The trim's early
+leaf drivers are RVT, which the rule above does not allow outside leakage recovery, so run v7
+fails the floorplan check.
 
 LVT is the base threshold for flops and logic. The clk tree's buffers, inverters and clock gates
 above its leaves are SLVT, which takes about 14% off the insertion (run c1, every tree cell

@@ -299,6 +299,15 @@ at both corners once a clock tree exists.
      - 
      - not routed
      - 
+   * - v7
+     - a743901
+     - release run of 1.2 from a fresh clone (frozen pins, leaf trim): the release bars' slack check fails (func setup SS -0.56 ps), floorplan check fails on 366 RVT leaf drivers, clock report on skew 60.3 ps; not a release
+     - -0.56 (sign-off)
+     - 
+     - +23.1 SS, +12.1 FF (sign-off)
+     - 0
+     - clean
+     - 72,601 cells
 
 Release 1.0
 -----------
@@ -351,6 +360,7 @@ Records
 - Release run of 1.1 from a clean clone (run v3), which rebuilt run v2's databases.
 - Release 1.1: release run from a clean clone at 48f23e4 (run v4).
 - Release 1.1's hold cells by path class and power by unit and kind (run h1).
-- Release 1.2's first run and the tree trials (runs w1, t1a to t7, v5, v6), with trial t1c routed and
+- Release 1.2's first run and the tree trials (runs w1, t1a to t7, v5, v6)
+- Release run of 1.2 from a clean clone (run v7), not a release., with trial t1c routed and
   signed off, the global-route reading of the clock and the leaf trim, and the abstract's pins.
 - RTL freeze.

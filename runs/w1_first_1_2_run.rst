@@ -371,9 +371,18 @@ no cell moves and no route changes.
   repair_timing -hold stopped with EST-0104 after the swaps unless the parasitics were estimated
   from placement once before the global-route ones.
 
-t7d was not routed. The release run of release 1.2 (run r5, e7c9331) was started before t7d and
-does not trim its leaves, so it is expected to repeat trial t1c's tree; the trim stays outside
-the flow until it has a routed run that shows the skew, setup and hold at sign-off.
+- t7e, offline on run v7's global route database (trimmed, 379.4 to 456.0 ps at global route, the
+  30 latest registers on four leaves at the north edge): each leaf more than 25 ps late moved
+  from its parent's net to the net above (15 leaves). The rerouted reading was 363.4 to 447.3 ps
+  with the 99th percentile from 419.5 to 440.3 ps: the nets above took the moved leaves' load and
+  made their own leaves late. Not taken into the flow.
+
+t7d was not routed. Run v5 (e7c9331) was started before t7d and did not trim its leaves; the trim
+went into the flow, on by default, at 2e7fb25, and its first routed run is run v7 (runs/, run
+v7). In run v7's own tree (frozen pins, a new placement) the stage read 370.5 to 469.0 ps before
+the trim and 380.7 to 456.5 ps after it (1st to 99th percentile 385.3 to 419.5 ps in a fresh
+reading): the trim narrows the bulk, and four late leaves at the north edge, already SLVT, set
+the spread.
 
 The abstract: trial t1c's pins moved
 ------------------------------------

@@ -239,9 +239,43 @@ What the later trials found (runs/, run w1, trial t7 and the abstract's pins):
   release 1.0's places (flow/pins_frozen.tcl) and `make views` fails unless the abstract's MD5 is
   release 1.0's. The release run started at e7c9331 (run v5) was stopped in global route for this.
 
-Open for 1.2: the release run (run v6, `make signoff` at 2e7fb25 from a fresh clone, started
-05:52 on 23 December) with the pins frozen and the leaf trim on; its sign-off, `--record` and
-`--release`, the layout picture and the integration notes' figures follow from it.
+Run v7 (a743901, runs/, run v7) is the release run of 1.2 with the pins frozen and the leaf trim
+on: `make signoff` from a fresh clone with an empty build folder and a clean environment, started
+05:57, through the final stage at 09:01. Release 1.2 is not declared on it:
+
+| figure | 1.2 target | run v7 (a743901) | trial t1c | 1.1 (run v4, 48f23e4) |
+|---|---|---|---|---|
+| cells (floorplan check's count) | routed at most 74,000 | 72,601 | 71,583 | 80,607 |
+| setup, func SS, sign-off | at least 0 | **-0.56 ps** (u_loader head data, launch leaf 52 ps after the capture leaf) | +17.7 ps | +22.4 ps |
+| hold FF / TT / SS, sign-off | at least +6 ps | +12.1 / +17.1 / +23.1 ps | **+4.4** / +16.2 / +24.2 ps | +9.2 / +18.4 / +29.6 ps |
+| clk skew, own clock report | at most 60 ps | **60.3 ps** (339.8 to 400.1 ps) | 67.9 ps | 57.9 ps |
+| clk mean insertion, own report | 300 ps (listed miss) | 355.1 ps | 338.5 ps | 339.6 ps |
+| port registers, own report | within 30 ps | +18.4 / -12.0 (west), +3.6 / -10.9 (east), +5.1 / -5.1 ps (south) | +29.7 ps west | within 13.4 ps |
+| clock slew at TT before the ECO | at most 60 ps | 28.3 ps (make clock-slew) | | 28.2 ps |
+| hold cells | final database at most 2,200 | 2,812 after the tree stage, 3,262 after global route | 3,261 final | 5,420 final |
+| RVT cells (floorplan check) | none outside leakage recovery | **366** (the trim's early leaf drivers) | 0 | 0 |
+| LEF abstract | release 1.0's MD5 | 1.0's (dbf9c1da..., from its floorplan database) | **not 1.0's** | 1.0's |
+| detailed route / ECO routing | clean / well under 30 min | clean in 1 h 37 min / **48 min 16 s** | 1 h 46 min / 52 min 48 s | 1 h 50 min / 48 min 51 s |
+
+Power, IR drop, the coupling run and the views check of run v7 were still running when this was
+written, so the table does not give them; trial t1c's 80.80 mW and VDD 2.77% were met on the
+unfrozen pins.
+
+Open for 1.2:
+- Setup: the leaf trim moved leaves by 10 ps a flavour after the tree stage's repair, and the ECO's
+  reading (+6.8 ps) was 7.4 ps kinder than the sign-off's (-0.56 ps) on the worst path. Either the
+  trim keeps the launch leaves of tight paths or the ECO repairs setup to a margin that covers
+  its difference from the sign-off.
+- RVT: the specification allows RVT for leakage recovery only and the floorplan check fails on any
+  RVT cell; the trim's early leaves need a slower LVT buffer, or the rule a reasoned change.
+- Skew: run v7's bulk is narrow (1st to 99th percentile 34.2 ps at global route), and its 30 latest
+  registers sit on one upper net of the register tree spread over about 92 x 67 um, which needs
+  splitting. Attempts so far: the buffer raise (t1c), balances at other estimates (t2 to t6), the
+  leaf trim (t7, v7); best routed 60.3 ps in the own clock report (run v7).
+- Hold cells: 3,262 after global route in run v7 against 2,200 for the final database; about 1,000
+  are on the SRAM inputs, whose Liberty asks 50 ps of hold, and 470 on ports.
+- The release run from a fresh clone with every own script passing, `--record`, `--release`, and
+  the integration notes' 1.2 figures. The layout picture of run v7 is runs/route_v7.png.
 
 ## Use
 
