@@ -7,8 +7,9 @@ synthesis to GDS, the timing ECO included, then the own scripts and the sign-off
 release bars (``--release``) ran on its databases beside the own scripts. Release 1.2 is not
 declared on it: the sign-off's slack check fails on one func setup path at SS (-0.56 ps), the
 floorplan check fails on the 366 RVT leaf drivers that the leaf trim made, and the own clock report
-fails on skew (60.3 ps) and the listed insertion (355.1 ps). Cells, hold at every corner, the
-clock slew and the LEF abstract meet their bounds.
+fails on skew (60.3 ps) and the listed insertion (355.1 ps). The final LEF abstract is not release
+1.0's either: the io_placement step placed the pins again (below), and ``make views`` failed on its
+MD5. Cells, power, drop and hold at every corner meet their bounds.
 
 Command, machine and thread counts
 ----------------------------------
@@ -75,8 +76,8 @@ From the time stamps that the run's log carries on every line (not committed).
      - fill, final netlist, extraction, GDS
    * - signoff-checks
      - 09:01:08
-     - not finished at this record
-     - own scripts, then the sign-off command; the release bars ran beside them
+     - 22 min 29 s
+     - own scripts, then the sign-off command (09:23:37); the release bars ran beside them
 
 Stages
 ------
@@ -126,7 +127,12 @@ u_loader.head_data[96] to u_loader.head_data[25], whose launch leaf (clkbuf_leaf
 51.9 ps) clocks it 52 ps after the capture leaf (clkbuf_leaf_20_clk_regs). Worst hold is +23.1 ps
 at SS, +17.1 ps at TT and +12.1 ps at FF, func and shift alike; worst func setup at TT +260.6 ps
 and FF +291.5 ps on port paths. The paths are in runs/v7_paths.txt. The sign-off of ``make
-signoff`` itself had not finished at this record.
+signoff`` itself gives the same verdict: ``SIGNOFF FAIL limay_pce (not signed off): 27 passed;
+failed: slack`` (the release bars also fail ``record``: runs/signoff.csv holds release 1.1's
+figures). Its figures: 72,601 placed cells, 64,884 synthesized; 80.55 mW at the workload (clock
+8.79 mW); VDD drop 2.81%, VSS 2.09%; clk skew 58.8 ps and mean arrival 331.5 ps at SS; port skew
+26.9 ps; clock slew 42.6 ps; 566.5 mm of wire; hold cells in the final database 3,988 (make
+hold-split).
 
 Own scripts (build/signoff/own):
 
@@ -139,7 +145,14 @@ Own scripts (build/signoff/own):
   -12.0 ps (west), +3.6 / -10.9 ps (east) and +5.1 / -5.1 ps (ring_clk, south). Tree shape met:
   root buffer input 1.4 um from the port, no register on a net that drives buffers, 1,363 leaf
   nets all inside their box.
-- reserved-track coupling and views: running at this record.
+- reserved-track coupling: FAIL, func setup at SS -14.07 ps (TNS -700.67 ps) with the tracks
+  filled (-3.66 ps without); hold +21.45 ps SS and +8.40 ps FF, shift +11.70 ps FF.
+- views: FAIL, ``check_lef_md5: FAIL, the abstract's MD5 is cd15b700629594daf603b8bb4202b747``.
+  The floorplan database's abstract was release 1.0's, but the place stage erases FOOTPRINT_TCL
+  from its environment (ORFS's erase_non_stage_variables), so its io_placement step ran
+  place_pins and moved the pins again (3_2_place_iop.log). The check caught it. The frozen pins
+  have to be placed again after that step (POST_IO_PLACEMENT_TCL).
+- ``own scripts: 4 passed, 4 failed (floorplan clock-report reserved-coupling views)``.
 
 Against release 1.1 (run v4) and trial t1c
 -------------------------------------------
@@ -184,19 +197,25 @@ Against release 1.1 (run v4) and trial t1c
      - 28.2 ps
    * - hold cells
      - final database at most 2,200
-     - 3,262 after global route (final not split at this record)
+     - 3,988 final (3,262 after global route)
      - 3,261 final
      - 5,420 final
+   * - power / VDD drop
+     - at most 85.0 mW / 2.90%
+     - 80.55 mW / 2.81%
+     - 80.80 mW / 2.77%
+     - 88.83 mW / 2.98%
    * - LEF abstract
      - release 1.0's MD5
-     - release 1.0's from the floorplan database (the final one's at make views)
+     - **not 1.0's** (the floorplan database's was; the pins were placed again)
      - not 1.0's
      - 1.0's
 
 What it shows
 -------------
 
-The frozen pins give release 1.0's abstract, and hold now meets +6 ps at every corner. The leaf
+Hold now meets +6 ps at every corner. The frozen pins gave release 1.0's abstract at the
+floorplan, but the place stage placed them again. The leaf
 trim narrowed the bulk of the clock arrivals but moved two things out of bounds: a setup path
 that the ECO read at +6.8 ps and the sign-off at -0.56 ps, and RVT cells, which the floorplan check
 and the specification's Vt rules do not allow outside leakage recovery. The next run needs the

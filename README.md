@@ -252,20 +252,23 @@ on: `make signoff` from a fresh clone with an empty build folder and a clean env
 | clk mean insertion, own report | 300 ps (listed miss) | 355.1 ps | 338.5 ps | 339.6 ps |
 | port registers, own report | within 30 ps | +18.4 / -12.0 (west), +3.6 / -10.9 (east), +5.1 / -5.1 ps (south) | +29.7 ps west | within 13.4 ps |
 | clock slew at TT before the ECO | at most 60 ps | 28.3 ps (make clock-slew) | | 28.2 ps |
-| hold cells | final database at most 2,200 | 2,812 after the tree stage, 3,262 after global route | 3,261 final | 5,420 final |
+| hold cells | final database at most 2,200 | **3,988** final (2,812 after the tree stage, 3,262 after global route) | 3,261 final | 5,420 final |
 | RVT cells (floorplan check) | none outside leakage recovery | **366** (the trim's early leaf drivers) | 0 | 0 |
-| LEF abstract | release 1.0's MD5 | 1.0's (dbf9c1da..., from its floorplan database) | **not 1.0's** | 1.0's |
+| LEF abstract | release 1.0's MD5 | **not 1.0's** in the final views (cd15b700...): 1.0's at the floorplan, but the place stage's io_placement step placed the pins again | **not 1.0's** | 1.0's |
+| power / VDD, VSS drop | at most 85.0 mW / 2.90%, 3% | 80.55 mW (clock 8.79) / 2.81%, 2.09% | 80.80 mW / 2.77%, 2.05% | 88.8 mW / 2.98%, 2.19% |
+| reserved-track coupling, func setup SS / hold FF | setup >= 0, hold >= +6 ps | **-14.07 ps** / +8.40 ps | +10.82 / +3.32 ps | +10.35 / +6.22 ps |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (slack); own scripts 4 passed, 4 failed (floorplan, clock report, coupling, views) | 28 passed, record failed | SIGNOFF PASS |
 | detailed route / ECO routing | clean / well under 30 min | clean in 1 h 37 min / **48 min 16 s** | 1 h 46 min / 52 min 48 s | 1 h 50 min / 48 min 51 s |
 
-Power, IR drop, the coupling run and the views check of run v7 were still running when this was
-written, so the table does not give them; trial t1c's 80.80 mW and VDD 2.77% were met on the
-unfrozen pins.
+Sign-off's clk skew over every register is 58.8 ps at SS in run v7 (own report 60.3 ps).
 
 Open for 1.2:
 - Setup: the leaf trim moved leaves by 10 ps a flavour after the tree stage's repair, and the ECO's
   reading (+6.8 ps) was 7.4 ps kinder than the sign-off's (-0.56 ps) on the worst path. Either the
   trim keeps the launch leaves of tight paths or the ECO repairs setup to a margin that covers
   its difference from the sign-off.
+- Pins: the place stage erases FOOTPRINT_TCL from its environment, so its io_placement step ran
+  place_pins and moved the frozen pins; `make views` caught it. Place them again after that step.
 - RVT: the specification allows RVT for leakage recovery only and the floorplan check fails on any
   RVT cell; the trim's early leaves need a slower LVT buffer, or the rule a reasoned change.
 - Skew: run v7's bulk is narrow (1st to 99th percentile 34.2 ps at global route), and its 30 latest
