@@ -39,10 +39,12 @@ module limay_map_queue
   map_entry_t [LANES-1:0] rotated_entry;
   logic [DEPTH-1:0]       push_mask;
   logic [2*DEPTH-1:0]     push_span;
+  logic [2:0]             source_lane;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      rotated_entry[lane] = push_entry[3'(lane - int'(write_pointer[2:0]))];
+      source_lane = 3'(lane) - write_pointer[2:0];
+      rotated_entry[lane] = push_entry[source_lane];
     end
     push_span = {{(2*DEPTH-LANES){1'b0}}, push_valid} << write_pointer;
     push_mask = push_span[DEPTH-1:0] | push_span[2*DEPTH-1:DEPTH];
