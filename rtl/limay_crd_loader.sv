@@ -46,6 +46,8 @@ module limay_crd_loader (
   logic         consume;
   logic         head_load;
   logic         skid_valid_next;
+  logic         list_open;
+  logic         list_may_start;
 
   assign accept = crd_tvalid & crd_tready;
   assign head_load = consume | ~head_valid;
@@ -80,13 +82,21 @@ module limay_crd_loader (
     if (reset) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      list_open <= 1'b0;
       crd_tready <= 1'b0;
     end else begin
       if (head_load) begin
         head_valid <= skid_valid | accept;
       end
       skid_valid <= skid_valid_next;
-      crd_tready <= ~skid_valid_next;
+      if (accept) begin
+        list_open <= ~crd_tlast;
+      end
+      if (accept ? ~crd_tlast : list_open) begin
+        crd_tready <= ~skid_valid_next;
+      end else begin
+        crd_tready <= list_may_start;
+      end
     end
   end
 
@@ -98,6 +108,7 @@ module limay_crd_loader (
   logic [31:0] previous_key;
   logic        out_waiting;
   logic        parity;
+  logic        started;
 
   logic       first;
   logic       kind_output;
@@ -157,24 +168,44 @@ module limay_crd_loader (
   assign user_good = first | (head_output == list_output);
   assign beat_good = keep_good & keys_good & length_good & user_good;
 
-  // an output list comes first, then its input list, and a list out of order is dropped
-  // at once without waiting for its allow
+  // an output list comes first, then its input list. crd_tready for a first beat follows
+  // the list expected, so a list out of order waits for that allow and is then dropped.
   logic order_error;
-  logic start_wait;
   logic dropping;
   logic bank_busy;
   logic write;
   logic bad_beat;
   logic tile_open;
+  logic tile_start;
 
   assign order_error = first & (head_output ? out_waiting : ~out_waiting);
-  assign start_wait = first & ~order_error & (head_output ? ~out_list_allow : ~in_list_allow);
   assign dropping = (~first & discarding) | order_error;
   assign bank_busy = kind_output ? map_out_rd : map_in_rd;
-  assign consume = head_valid & ~start_wait & (dropping | ~beat_good | ~bank_busy);
+  assign consume = head_valid & (dropping | ~beat_good | ~bank_busy);
   assign write = consume & ~dropping & beat_good;
   assign bad_beat = consume & ~dropping & ~beat_good;
   assign tile_open = ~kind_output | ~first;
+
+  // the tile starts on its first beat even while that beat waits for the bank port
+  assign tile_start = head_valid & first & head_output & ~order_error & beat_good & ~started;
+
+  // a first beat is taken only into an empty pipe and once tile control has taken the pulses
+  // of the list before, so the allow that it was taken under still holds in the head
+  assign list_may_start = ~accept & ~head_valid & ~skid_valid
+                        & ~(out_list_start | out_list_done | in_list_done | tile_abandon)
+                        & (out_waiting ? in_list_allow : out_list_allow);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parity <= 1'b0;
+      started <= 1'b0;
+    end else begin
+      if (tile_start) begin
+        parity <= out_list_parity;
+      end
+      started <= (started | tile_start) & ~consume;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -183,16 +214,12 @@ module limay_crd_loader (
       discarding <= 1'b0;
       beat_index <= '0;
       out_waiting <= 1'b0;
-      parity <= 1'b0;
     end else if (consume) begin
       in_list <= ~head_last;
       list_output <= kind_output;
       discarding <= ~head_last & (dropping | bad_beat);
       if (write) begin
         beat_index <= beats_before + 7'd1;
-      end
-      if (first && kind_output) begin
-        parity <= out_list_parity;
       end
       if (write && head_last) begin
         out_waiting <= kind_output;
@@ -223,7 +250,7 @@ module limay_crd_loader (
       tile_abandon <= 1'b0;
       list_error <= 1'b0;
     end else begin
-      out_list_start <= write & first & kind_output;
+      out_list_start <= tile_start;
       out_list_done <= write & head_last & kind_output;
       in_list_done <= write & head_last & ~kind_output;
       tile_abandon <= (bad_beat & tile_open) | (consume & order_error & head_output);
@@ -247,7 +274,7 @@ module limay_crd_loader (
       write_data[32*key +: 32] = key_kept[key] ? head_keys[key] : 32'hFFFF_FFFF;
     end
     if (kind_output) begin
-      write_address = {first ? out_list_parity : parity, beats_before[4:0]};
+      write_address = {(first & ~started) ? out_list_parity : parity, beats_before[4:0]};
     end else begin
       write_address = beats_before[5:0];
     end

@@ -557,7 +557,7 @@ module limay_mapping_tb;
       end
     end
     if (map_room_wait) room_wait_cycles++;
-    if (u_loader.head_valid && !u_loader.start_wait && !u_loader.dropping && u_loader.beat_good && !u_loader.consume) begin
+    if (u_loader.head_valid && !u_loader.dropping && u_loader.beat_good && !u_loader.consume) begin
       writes_held++;
     end
     if (map_pass_active && !map_room_wait) pass_cycles++;
