@@ -87,16 +87,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
-# rst_n asserts asynchronously, into the reset synchronizer and through the gates that force the
-# handshake outputs low, so its paths are bounded to one clk period
+# rst_n clears both flops of the core reset synchronizer, whose domain reset forces the handshake
+# outputs low. Its recovery at those clear pins is bounded to one clk period.
 set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
-# rst_n is asynchronous, so it has no hold check
+# Removal is not checked. A release near an edge can only leave the first stage undecided, and
+# the second stage still holds the reset for that edge.
 set_false_path -hold -from [get_ports rst_n]
 
-# ring_rst_n asserts asynchronously, into its synchronizer and through the gate on ring_out_valid,
-# so its paths are bounded to one ring_clk period
+# ring_rst_n clears both flops of the ring reset synchronizer, whose domain reset forces
+# ring_out_valid low. Its recovery at those clear pins is bounded to one ring_clk period.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
-# ring_rst_n is asynchronous, so it has no hold check
+# removal is not checked, as for rst_n
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # clk and ring_clk are asynchronous. Their crossings end on synchronizers or on images that the

@@ -57,14 +57,15 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
-# With test_mode set, rst_n reaches every clk register past the synchronizer, and it still forces
-# the handshake outputs low. Its paths are bounded to one shift period.
+# With test_mode set, rst_n is the core domain reset, which reaches every clk register and forces
+# the handshake outputs low. It also clears the synchronizer flops, which steer nothing here. Its
+# paths are bounded to one shift period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 # rst_n is asynchronous, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
 
-# With test_mode set, ring_rst_n reaches every ring_clk register past the synchronizer, and it
-# still forces ring_out_valid low. Its paths are bounded to one shift period.
+# With test_mode set, ring_rst_n is the ring domain reset, which reaches every ring_clk register
+# and forces ring_out_valid low. Its paths are bounded to one shift period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 # ring_rst_n is asynchronous, so it has no hold check
 set_false_path -hold -from [get_ports ring_rst_n]

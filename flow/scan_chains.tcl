@@ -22,6 +22,8 @@ proc clock_registers {port} {
       }
       if {[string match SDF* $master]} {
         lappend registers $inst
+      } elseif {[scan_reset_synchronizer $inst]} {
+        continue
       } elseif {[string match ICG* $master]} {
         lappend nets [[$inst findITerm GCLK] getNet]
       } else {
@@ -64,6 +66,7 @@ proc strip_order {registers} {
 
 source $::env(LIMAY_FLOW)/scan_lib.tcl
 set first_stages [scan_first_stages]
+scan_reset_synchronizers
 
 # clk chains from strips of equal register count, west to east, and one ring_clk chain
 set clk_registers [lsort -integer -index 1 [lmap inst [clock_registers clk] {list $inst [lindex [center $inst] 0]}]]

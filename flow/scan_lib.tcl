@@ -1,11 +1,29 @@
 # Procedures that scan stitching (flow/scan_chains.tcl) and restitching after the clock tree
 # (flow/scan_restitch.tcl) share.
 
-# the first stages of the synchronizers, by the name that synthesis keeps
+# The kit has no scan flop with an asynchronous clear, so the four flops of the two reset
+# synchronizers stay off the chains. In test_mode the reset ports drive the domains directly and
+# these flops steer nothing. They are matched by cell and by the name that synthesis gives them.
+proc scan_reset_synchronizer {inst} {
+  return [expr {[regexp {^DFFASRHQNx1_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]
+    && [regexp {^u_(core|ring)_reset_sync\.(first_stage|released)\$_DFF_PN0_$} [$inst getName]]}]
+}
+
+proc scan_reset_synchronizers {} {
+  set flops [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[scan_reset_synchronizer $inst] ? $inst : [continue]}
+  }]
+  if {[llength $flops] != 4} {
+    utl::error FLW 947 "[llength $flops] reset synchronizer flops found by cell and name, not 4"
+  }
+  return $flops
+}
+
+# the first stages of the synchronizers on the chains, by the name that synthesis keeps
 proc scan_first_stages {} {
   set first_stages {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {*.first_stage$_*} [$inst getName]]} {
+    if {[string match {*.first_stage$_*} [$inst getName]] && ![scan_reset_synchronizer $inst]} {
       lappend first_stages $inst
     }
   }

@@ -5,6 +5,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set tie_pin [lindex $::env(TIELO_CELL_AND_PORT) 1]
+source $::env(LIMAY_FLOW)/scan_lib.tcl
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -35,15 +36,17 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# every register must now be a scan flop
+# every register but the reset synchronizers must now be a scan flop
+set kept [scan_reset_synchronizers]
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+  if {[regexp {^(DFF|DHL|DLL)} $master] && $inst ni $kept} {
     lappend plain "[$inst getName] ($master)"
   }
 }
 if {[llength $plain]} {
   utl::error FLW 901 "no scan twin for [llength $plain] registers: [lrange $plain 0 9]"
 }
-utl::info FLW 902 "scan_replace: $swapped flops swapped for scan twins, SE and SI tied low"
+utl::info FLW 902 "scan_replace: $swapped flops swapped for scan twins, SE and SI tied low,\
+  [llength $kept] reset synchronizer flops kept off the chains: [lmap inst $kept {$inst getName}]"

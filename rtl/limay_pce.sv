@@ -446,11 +446,12 @@ module limay_pce
     .stat_image     (stat_image)
   );
 
-  // handshake outputs drop as soon as a reset is asserted, ahead of the synchronized reset
-  assign crd_tready = crd_tready_q & rst_n;
-  assign mem_arvalid = mem_arvalid_q & rst_n;
-  assign mem_rready = mem_rready_q & rst_n;
-  assign res_tvalid = res_tvalid_q & rst_n;
-  assign ring_out_valid = ring_out_valid_q & ring_rst_n;
+  // The domain reset asserts with the port, so the handshake outputs drop at once and stay low
+  // until the reset has ended, while the registers behind them take it on the next edge.
+  assign crd_tready = crd_tready_q & ~core_reset;
+  assign mem_arvalid = mem_arvalid_q & ~core_reset;
+  assign mem_rready = mem_rready_q & ~core_reset;
+  assign res_tvalid = res_tvalid_q & ~core_reset;
+  assign ring_out_valid = ring_out_valid_q & ~ring_reset;
 
 endmodule

@@ -315,14 +315,18 @@ def main():
                                  % (net.getName(), layer, um(x1), um(x2), um(track)))
                             break
 
-    # scan: every register a scan flop, no DFFHQx4, SLVT within its share
-    cells = slvt = rvt = 0
+    # scan: every register a scan flop but the four reset synchronizer flops, which have an
+    # asynchronous clear and no scan twin, no DFFHQx4, SLVT within its share
+    cells = slvt = rvt = kept = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             continue
         name = master.getName()
-        if re.match(r"^(DFF|DHL|DLL)", name):
+        if (re.match(r"^DFFASRHQNx1_ASAP7_75t_(L|R|SL)$", name)
+                and re.match(r"^u_(core|ring)_reset_sync\.(first_stage|released)\$_DFF_PN0_$", inst.getName())):
+            kept += 1
+        elif re.match(r"^(DFF|DHL|DLL)", name):
             fail("%s is a %s, not a scan flop" % (inst.getName(), name))
         if name.startswith("SDF"):
             for pin in ("SE", "SI"):
@@ -332,8 +336,10 @@ def main():
             cells += 1
             slvt += name.endswith("_ASAP7_75t_SL")
             rvt += name.endswith("_ASAP7_75t_R")
+    if kept != 4:
+        fail("%d reset synchronizer flops, not 4" % kept)
     share = slvt / max(cells, 1)
-    print("cells %d, SLVT %d (%.1f%%), RVT %d" % (cells, slvt, 100 * share, rvt))
+    print("cells %d, SLVT %d (%.1f%%), RVT %d, reset synchronizer flops %d" % (cells, slvt, 100 * share, rvt, kept))
     if rvt:
         fail("%d RVT cells before leakage recovery" % rvt)
     if share > SLVT_SHARE:

@@ -1,7 +1,7 @@
 # shift-mode flush of the stitched scan chains
 
 SCAN_NETLIST ?=
-SCAN_BROKEN_CASES = cut_link swapped_ports plain_flop shift_enable_low gate_enable_low
+SCAN_BROKEN_CASES = cut_link swapped_ports plain_flop stray_flop shift_enable_low gate_enable_low
 
 .PHONY: scan-flush scan-flush-test
 

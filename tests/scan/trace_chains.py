@@ -10,6 +10,9 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_\w+$")
+RESET_SYNCHRONIZER_CELL = re.compile(r"^DFFASRHQNx1_ASAP7_75t_(L|R|SL)$")
+RESET_SYNCHRONIZER_NAME = re.compile(r"^u_(core|ring)_reset_sync\.(first_stage|released)\$_DFF_PN0_$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "logic", "supply0", "supply1", "tri"}
 
@@ -182,6 +185,18 @@ def main():
     if unchained and not failures:
         failures.append(f"{len(unchained)} scan flops are on no chain, e.g. {unchained[0]}")
     print(f"scan flops: {len(scan_flops)}, on chains: {len(chained)}")
+
+    # The reset synchronizers' flops have an asynchronous clear and no scan twin, and steer
+    # nothing in test_mode. They alone may stay off the chains.
+    kept = []
+    for name, master in sorted(masters.items()):
+        if not REGISTER.match(master) or name in scan_flops:
+            continue
+        if RESET_SYNCHRONIZER_CELL.match(master) and RESET_SYNCHRONIZER_NAME.match(name):
+            kept.append(name)
+        else:
+            failures.append(f"{name} ({master}) is a register on no chain")
+    print(f"reset synchronizer flops off the chains: {len(kept)}")
     physical = sorted({master for master in masters.values() if PHYSICAL.match(master)})
     with open(f"{sys.argv[2]}/plusargs", "w") as handle:
         handle.write("\n".join(plusargs) + "\n")

@@ -53,6 +53,21 @@ def netlist(fault):
     gate_enable = "tie_low_gate" if fault == "gate_enable_low" else "shift_enable"
     cell("ICGx1_ASAP7_75t_L", "gate_0", CLK="clk", ENA="tie_low", SE=gate_enable, GCLK="gated_clk")
 
+    # reset synchronizers, off the chains as in the flow's netlists
+    wires.append("tie_high")
+    cell("TIEHIx1_ASAP7_75t_L", "tie_2", H="tie_high")
+    synchronizers = [("u_core_reset_sync", "clk", "rst_n"), ("u_ring_reset_sync", "ring_clk", "ring_rst_n")]
+    if fault == "stray_flop":
+        synchronizers.append(("u_crd_loader", "clk", "rst_n"))
+    for prefix, clock, reset in synchronizers:
+        first = f"{prefix}_first_stage"
+        wires += [f"{first}_n", first, f"{prefix}_released_n"]
+        cell("DFFASRHQNx1_ASAP7_75t_L", f"\\{prefix}.first_stage$_DFF_PN0_ ", CLK=clock, D="tie_high",
+             RESETN=reset, SETN="tie_high", QN=f"{first}_n")
+        cell("INVx1_ASAP7_75t_L", f"{first}_inverter", A=f"{first}_n", Y=first)
+        cell("DFFASRHQNx1_ASAP7_75t_L", f"\\{prefix}.released$_DFF_PN0_ ", CLK=clock, D=first,
+             RESETN=reset, SETN="tie_high", QN=f"{prefix}_released_n")
+
     for chain in range(9):
         previous = f"scan_in_buffered_{chain}"
         wires.append(previous)
@@ -102,7 +117,8 @@ def netlist(fault):
 
 def main():
     here = Path(__file__).parent
-    for fault in ["good", "cut_link", "swapped_ports", "plain_flop", "shift_enable_low", "gate_enable_low"]:
+    for fault in ["good", "cut_link", "swapped_ports", "plain_flop", "stray_flop", "shift_enable_low",
+                  "gate_enable_low"]:
         (here / f"{fault}.v").write_text(netlist(fault))
 
 

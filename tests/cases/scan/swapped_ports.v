@@ -42,6 +42,13 @@ module limay_pce (clk, rst_n, crd_tvalid, crd_tready, crd_tdata, crd_tkeep, crd_
  wire tie_low;
  wire tie_low_gate;
  wire functional;
+ wire tie_high;
+ wire u_core_reset_sync_first_stage_n;
+ wire u_core_reset_sync_first_stage;
+ wire u_core_reset_sync_released_n;
+ wire u_ring_reset_sync_first_stage_n;
+ wire u_ring_reset_sync_first_stage;
+ wire u_ring_reset_sync_released_n;
  wire scan_in_buffered_0;
  wire chain_0_flop_0_qn;
  wire chain_0_flop_1_qn;
@@ -122,6 +129,38 @@ module limay_pce (clk, rst_n, crd_tvalid, crd_tready, crd_tdata, crd_tkeep, crd_
     .ENA(tie_low),
     .SE(shift_enable),
     .GCLK(gated_clk));
+ TIEHIx1_ASAP7_75t_L tie_2 (
+    .H(tie_high));
+ DFFASRHQNx1_ASAP7_75t_L \u_core_reset_sync.first_stage$_DFF_PN0_  (
+    .CLK(clk),
+    .D(tie_high),
+    .RESETN(rst_n),
+    .SETN(tie_high),
+    .QN(u_core_reset_sync_first_stage_n));
+ INVx1_ASAP7_75t_L u_core_reset_sync_first_stage_inverter (
+    .A(u_core_reset_sync_first_stage_n),
+    .Y(u_core_reset_sync_first_stage));
+ DFFASRHQNx1_ASAP7_75t_L \u_core_reset_sync.released$_DFF_PN0_  (
+    .CLK(clk),
+    .D(u_core_reset_sync_first_stage),
+    .RESETN(rst_n),
+    .SETN(tie_high),
+    .QN(u_core_reset_sync_released_n));
+ DFFASRHQNx1_ASAP7_75t_L \u_ring_reset_sync.first_stage$_DFF_PN0_  (
+    .CLK(ring_clk),
+    .D(tie_high),
+    .RESETN(ring_rst_n),
+    .SETN(tie_high),
+    .QN(u_ring_reset_sync_first_stage_n));
+ INVx1_ASAP7_75t_L u_ring_reset_sync_first_stage_inverter (
+    .A(u_ring_reset_sync_first_stage_n),
+    .Y(u_ring_reset_sync_first_stage));
+ DFFASRHQNx1_ASAP7_75t_L \u_ring_reset_sync.released$_DFF_PN0_  (
+    .CLK(ring_clk),
+    .D(u_ring_reset_sync_first_stage),
+    .RESETN(ring_rst_n),
+    .SETN(tie_high),
+    .QN(u_ring_reset_sync_released_n));
  BUFx2_ASAP7_75t_R scan_in_buffer_0 (
     .A(scan_in[0]),
     .Y(scan_in_buffered_0));
