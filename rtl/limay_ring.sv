@@ -107,6 +107,9 @@ module limay_ring
   end
 
   // configuration image
+  // cfg_ack is not reset, so a fetch answered before a ring reset keeps its image, and it rises
+  // only outside the reset. The load ignores the reset, which asserts between edges, so the last
+  // load is always made on the edge that raises cfg_ack.
   logic cfg_req_seen;
   logic cfg_load;
 
@@ -116,17 +119,16 @@ module limay_ring
     .q   (cfg_req_seen)
   );
 
-  assign cfg_load = cfg_req_seen && !cfg_ack && !reset;
+  assign cfg_load = cfg_req_seen && !cfg_ack;
 
   always_ff @(posedge ring_clk) begin
-    if (reset) begin
+    if (!cfg_req_seen) begin
       cfg_ack <= 1'b0;
-    end else begin
-      cfg_ack <= cfg_req_seen;
+    end else if (!reset) begin
+      cfg_ack <= 1'b1;
     end
   end
 
-  // the image keeps its value through a ring reset because the core may still be sampling it
   always_ff @(posedge ring_clk) begin
     if (cfg_load) begin
       cfg_image.feat_base <= feat_base;
@@ -155,7 +157,6 @@ module limay_ring
   always_ff @(posedge ring_clk) begin
     if (reset) begin
       stat_req <= 1'b0;
-      stat_clear <= 1'b0;
       snapshot <= '0;
     end else if (stat_req) begin
       if (stat_ack_seen) begin
@@ -164,6 +165,13 @@ module limay_ring
       end
     end else if (snapshot_command && !snapshot_busy) begin
       stat_req <= 1'b1;
+    end
+  end
+
+  // stat_clear has no reset and changes only while the exchange is idle, so it never moves while
+  // the core may be taking it
+  always_ff @(posedge ring_clk) begin
+    if (snapshot_command && !snapshot_busy) begin
       stat_clear <= in_value[1];
     end
   end

@@ -62,18 +62,6 @@ module limay_tile_control
     SLOT_DRAINING
   } slot_state_t;
 
-  typedef enum logic [1:0] {
-    FETCH_IDLE,
-    FETCH_REQUEST,
-    FETCH_RELEASE
-  } fetch_state_t;
-
-  typedef enum logic [1:0] {
-    STAT_IDLE,
-    STAT_COPY,
-    STAT_ACK
-  } stat_state_t;
-
   function automatic logic [31:0] saturating_increment(input logic [31:0] value, input logic enable);
     if (enable && value != 32'hFFFF_FFFF) begin
       return value + 32'd1;
@@ -134,7 +122,7 @@ module limay_tile_control
     assign slot_start[p] = out_list_start && !tile_abandon && next_parity == 1'(p) && slot_state[p] == SLOT_FREE;
     assign slot_abandon[p] = tile_abandon && slot_loading[p];
 
-    // a one-beat output list starts and ends in the same cycle
+    // a one-beat output list can start and end in the same cycle
     assign slot_output_done[p] = out_list_done && !tile_abandon && (slot_start[p] || slot_state[p] == SLOT_OUTPUT_LIST);
 
     always_ff @(posedge clk) begin
@@ -193,11 +181,12 @@ module limay_tile_control
   end
 
   // configuration fetch
-  // a tile abandoned during its exchange lets the exchange finish and drops the image
-  fetch_state_t     fetch_state;
+  // a tile abandoned during its exchange, or a core reset, lets the exchange finish and drops
+  // the image
   logic             fetch_owner;
   logic             fetch_live;
   logic             fetch_choice;
+  logic             fetch_start;
   logic             cfg_ack_seen;
   logic             cfg_capture;
   logic [1:0]       cfg_needed;
@@ -213,44 +202,23 @@ module limay_tile_control
 
   assign cfg_needed = slot_pending & ~cfg_valid;
   assign fetch_choice = cfg_needed[map_turn] ? map_turn : !map_turn;
-  assign cfg_capture = fetch_state == FETCH_REQUEST && cfg_ack_seen && fetch_live && !slot_abandon[fetch_owner];
+  assign fetch_start = |cfg_needed && !cfg_ack_seen;
+  assign cfg_capture = cfg_req && cfg_ack_seen && fetch_live && !slot_abandon[fetch_owner];
 
-  // a request rises only while the acknowledge is low, which keeps a stale acknowledge
-  // left by a reset of either side from being taken for the answer
+  // a core reset keeps a raised request up, because the ring may answer a dropped request late
+  // and that answer would be taken for the next tile's request
   always_ff @(posedge clk) begin
-    if (reset) begin
-      fetch_state <= FETCH_IDLE;
-      cfg_req <= 1'b0;
-      fetch_owner <= 1'b0;
-      fetch_live <= 1'b0;
+    if (cfg_req) begin
+      if (reset || slot_abandon[fetch_owner]) begin
+        fetch_live <= 1'b0;
+      end
+      if (cfg_ack_seen) begin
+        cfg_req <= 1'b0;
+      end
     end else begin
-      case (fetch_state)
-        FETCH_IDLE: begin
-          if (|cfg_needed && !cfg_ack_seen) begin
-            fetch_state <= FETCH_REQUEST;
-            cfg_req <= 1'b1;
-            fetch_owner <= fetch_choice;
-            fetch_live <= !slot_abandon[fetch_choice];
-          end
-        end
-        FETCH_REQUEST: begin
-          if (slot_abandon[fetch_owner]) begin
-            fetch_live <= 1'b0;
-          end
-          if (cfg_ack_seen) begin
-            fetch_state <= FETCH_RELEASE;
-            cfg_req <= 1'b0;
-          end
-        end
-        FETCH_RELEASE: begin
-          if (!cfg_ack_seen) begin
-            fetch_state <= FETCH_IDLE;
-          end
-        end
-        default: begin
-          fetch_state <= FETCH_IDLE;
-        end
-      endcase
+      cfg_req <= fetch_start;
+      fetch_owner <= fetch_choice;
+      fetch_live <= !reset && !slot_abandon[fetch_choice];
     end
   end
 
@@ -364,8 +332,12 @@ module limay_tile_control
   end
 
   // status exchange
-  stat_state_t stat_state;
+  // the exchange is not reset and follows the request's level, so an answered request is never
+  // answered again. A reset only holds back stat_ack, and the copy repeats until stat_ack rises,
+  // so the image kept is never one taken from counters that the reset has half cleared.
   logic        stat_req_seen;
+  logic        stat_copy;
+  logic        copy_now;
   logic        clear_requested;
   logic        clear_now;
 
@@ -375,41 +347,24 @@ module limay_tile_control
     .q   (stat_req_seen)
   );
 
-  assign clear_now = stat_state == STAT_COPY && clear_requested;
+  assign copy_now = stat_copy && !stat_ack;
+  assign clear_now = copy_now && clear_requested;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stat_state <= STAT_IDLE;
+    if (!stat_req_seen) begin
+      stat_copy <= 1'b0;
       stat_ack <= 1'b0;
-    end else begin
-      case (stat_state)
-        STAT_IDLE: begin
-          if (stat_req_seen) begin
-            stat_state <= STAT_COPY;
-          end
-        end
-        STAT_COPY: begin
-          stat_state <= STAT_ACK;
-          stat_ack <= 1'b1;
-        end
-        STAT_ACK: begin
-          if (!stat_req_seen) begin
-            stat_state <= STAT_IDLE;
-            stat_ack <= 1'b0;
-          end
-        end
-        default: begin
-          stat_state <= STAT_IDLE;
-          stat_ack <= 1'b0;
-        end
-      endcase
+    end else if (!stat_copy) begin
+      stat_copy <= 1'b1;
+    end else if (!reset) begin
+      stat_ack <= 1'b1;
     end
   end
 
-  // stat_clear is held by the ring for the whole exchange, so it is taken once the
+  // stat_clear is held by the ring until the exchange is idle, so it is taken once the
   // request is seen, and the counters restart on the same edge as the copy to lose no event
   always_ff @(posedge clk) begin
-    if (stat_state == STAT_IDLE && stat_req_seen) begin
+    if (stat_req_seen && !stat_copy) begin
       clear_requested <= stat_clear;
     end
   end
@@ -462,7 +417,7 @@ module limay_tile_control
   end
 
   always_ff @(posedge clk) begin
-    if (stat_state == STAT_COPY) begin
+    if (copy_now) begin
       stat_image.list_error <= list_error_flag;
       stat_image.read_error <= read_error_flag;
       stat_image.tiles_done <= tiles_done;

@@ -51,30 +51,35 @@ reason = "request and acknowledge of the configuration and status exchanges"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.cfg_image", "u_ring.stat_clear"]
-reason = "held by the ring from before cfg_req (stat_req) rises until the acknowledge returns"
+from = ["u_ring.cfg_image"]
+reason = "loaded on the ring_clk edge that raises cfg_ack and held until cfg_req has fallen; a ring reset holds cfg_ack rather than clearing it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.stat_clear"]
+reason = "loaded on the ring_clk edge that raises stat_req and held until the exchange is idle again; it has no reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_tile_control.stat_image"]
-reason = "held by tile control from before stat_ack rises until stat_req falls"
+reason = "written on the clk edge that raises stat_ack and held until stat_req has fallen; a core reset holds stat_ack rather than clearing it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.u_sync.first_stage"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.released"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the core reset synchronizer"
+reason = "rst_n clears both stages of the core reset synchronizer, so assertion is asynchronous and release takes two clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.u_sync.first_stage"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.released"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the ring reset synchronizer"
+reason = "ring_rst_n clears both stages of the ring reset synchronizer, so assertion is asynchronous and release takes two ring_clk edges"
 
-# Scan is added by the flow: every flop is swapped for its scan twin and stitched into nine chains
-# after placement. scan_in and scan_out stand in the RTL, the outputs tied low there.
+# Scan is added by the flow: every flop but the four of the reset synchronizers is swapped for its
+# scan twin and stitched into nine chains after placement. scan_in and scan_out stand in the RTL, the outputs tied low there.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

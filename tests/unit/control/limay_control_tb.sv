@@ -504,7 +504,7 @@ module limay_control_tb;
   logic [47:0] result;
   int          starts_before;
 
-  initial begin
+  task automatic run_sequence();
     // reset synchronizer
     core_cycles(4);
     check(core_reset === 1'b1, "core reset held while rst_n is low");
@@ -988,6 +988,201 @@ module limay_control_tb;
       check(cfg_feat_base[0] === 20'h01010 && cfg_feat_base[1] === 20'h01010, "settings hold once scan_en falls");
       core_reset_pulse(2);
     end
+  endtask
+
+  // a ring reset pulse that no ring edge meets still returns the registers to their reset values
+  task automatic test_ring_reset_short();
+    ring_write(ADDR_BIAS0, 32'h55AA_55AA);
+    ring_expect(ADDR_BIAS0, 32'h55AA_55AA, "BIAS0 written before the short ring reset");
+    @(posedge ring_clk);
+    #1.25;
+    ring_rst_n = 1'b0;
+    #0.05;
+    check(ring_reset === 1'b1, "ring reset asserted as soon as ring_rst_n falls");
+    #1.2;
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #0.1;
+    check(ring_reset === 1'b1, "ring reset held on the first ring edge after the port rises");
+    @(posedge ring_clk);
+    #0.1;
+    check(ring_reset === 1'b0, "ring reset ended on the second ring edge after the port rises");
+    ring_expect(ADDR_BIAS0, 32'h0, "BIAS0 cleared by a ring reset pulse between two ring edges", 1'b1);
+  endtask
+
+  // a packet every ring cycle across a ring reset that spans two ring edges
+  logic        packet_stream_on = 1'b0;
+  logic [31:0] packet_number = '0;
+
+  always @(negedge ring_clk) begin
+    if (packet_stream_on) begin
+      packet_number = packet_number + 32'd1;
+      ring_in_valid = 1'b1;
+      ring_in_data = {OP_WRITE, 4'd0, 2'd0, ADDR_BIAS0 + 8'd1, packet_number};
+    end
+  end
+
+  task automatic test_ring_reset_packets();
+    logic [31:0] number_at_edge;
+
+    packet_stream_on = 1'b1;
+    ring_cycles(3);
+    #0.1;
+    check(ring_out_valid === 1'b1, "packet stream flows before the ring reset");
+    #1.15;
+    ring_rst_n = 1'b0;
+
+    // the edges inside the pulse, then the two edges of the release
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      @(posedge ring_clk);
+      #0.1;
+      check(ring_out_valid === 1'b0, $sformatf("ring_out_valid low after ring edge %0d of the reset", edge_index));
+      if (ring_out_valid !== 1'b0) begin
+        $display("  packet %0d left the stage", ring_out_data[31:0]);
+      end
+      if (edge_index == 2) begin
+        #1.15;
+        ring_rst_n = 1'b1;
+      end
+    end
+
+    // the first packet after the reset is taken normally
+    @(posedge ring_clk);
+    number_at_edge = packet_number;
+    #0.1;
+    check(ring_out_valid === 1'b1 && ring_out_data === {OP_RESPONSE, 4'd0, 2'd0, ADDR_BIAS0 + 8'd1, number_at_edge},
+          "packet in the first ring cycle after the reset is handled");
+    packet_stream_on = 1'b0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_expect(ADDR_BIAS0 + 8'd1, number_at_edge, "BIAS1 holds the last packet written after the reset");
+  endtask
+
+  // stat_image must hold from the rise of stat_ack until stat_req falls
+  logic          image_watch = 1'b0;
+  logic          image_window = 1'b0;
+  status_image_t image_at_ack;
+  int            image_changes = 0;
+
+  always @(posedge stat_ack) begin
+    if (image_watch && stat_req && !image_window) begin
+      image_window = 1'b1;
+      image_at_ack = stat_image;
+    end
+  end
+
+  always @(negedge stat_req) begin
+    image_window = 1'b0;
+  end
+
+
+  always @(stat_image) begin
+    if (image_window && stat_image !== image_at_ack) begin
+      image_changes++;
+      $display("FAIL at %0.1f ns: status image changed while stat_req is high (MAP_ENTRIES %0d to %0d)", $realtime,
+               image_at_ack.map_entries, stat_image.map_entries);
+    end
+  end
+
+  task automatic status_reset_case(input real delay, input real low_time, input string what);
+    status_image_t copied;
+    logic [31:0]   values [5];
+    logic [31:0]   old_values [5];
+    logic          old_set;
+    logic          cleared_set;
+    int            cycles = 0;
+    int            changes_before;
+
+    wait_snapshot_idle();
+    count_entries(7, 9);
+    changes_before = image_changes;
+    image_watch = 1'b1;
+    ring_write(ADDR_COMMAND, 32'h1);
+    wait (stat_ack);
+    copied = stat_image;
+
+    // the ring has taken the acknowledge on this edge, so the request counts as answered
+    @(posedge ring_clk);
+    #(delay);
+    rst_n = 1'b0;
+    #(low_time);
+    rst_n = 1'b1;
+
+    while (stat_req && cycles < 40) begin
+      @(posedge ring_clk);
+      cycles++;
+    end
+    check(!stat_req, {"answered request completes after a core reset, ", what});
+    cycles = 0;
+    while ((stat_ack || core_reset) && cycles < 200) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(!stat_ack, {"status acknowledge released after a core reset, ", what});
+    wait_snapshot_idle();
+    image_watch = 1'b0;
+    check(image_changes == changes_before, {"status image held until stat_req falls, ", what});
+
+    // one set of values, the copy or the cleared status
+    old_values = '{{30'd0, copied.read_error, copied.list_error}, copied.tiles_done, copied.map_cycles,
+                   copied.map_entries, copied.issue_cycles};
+    old_set = 1'b1;
+    cleared_set = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      ring_read(ADDR_STATUS + 8'(k), 1'b0, values[k]);
+      old_set &= values[k] === old_values[k];
+      cleared_set &= values[k] === 32'd0;
+    end
+    check(old_set || cleared_set, {"snapshot is the copy or the cleared status, ", what});
+    if (!old_set && !cleared_set) begin
+      $display("  MAP_ENTRIES %0d ISSUE_CYCLES %0d, copy %0d %0d", values[3], values[4], old_values[3], old_values[4]);
+    end
+
+    // the next request is answered with counts from after the reset
+    count_entries(3, 3);
+    snapshot(1'b0);
+    ring_expect(ADDR_MAP_ENTRIES, 32'd3, {"snapshot after the reset counts from zero, ", what});
+  endtask
+
+  task automatic test_status_core_reset();
+    status_reset_case(0.3, 0.4, "no clk edge in the reset");
+    status_reset_case(0.3, 1.3, "one clk edge in the reset");
+    status_reset_case(0.3, 3.0, "3 ns reset");
+    status_reset_case(0.3, 5.0, "5 ns reset");
+    status_reset_case(5.3, 2.0, "reset after the second ring edge");
+    status_reset_case(0.3, 8.0, "8 ns reset");
+  endtask
+  // tests
+  string test_name = "all";
+
+  function automatic bit selected(input string name);
+    return test_name == "all" || test_name == name;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "all";
+    end
+    if (selected("sequence")) begin
+      run_sequence();
+    end else begin
+      core_cycles(4);
+      ring_cycles(3);
+      release_resets();
+      monitor_on = 1'b1;
+    end
+    if (selected("ring_reset_short")) begin
+      test_ring_reset_short();
+    end
+    if (selected("ring_reset_packets")) begin
+      test_ring_reset_packets();
+    end
+    if (selected("status_core_reset")) begin
+      test_status_core_reset();
+    end
+    check(test_name == "all" || test_name == "sequence" || test_name == "ring_reset_short" ||
+          test_name == "ring_reset_packets" || test_name == "status_core_reset", {"known test ", test_name});
 
     check(valid_mismatches == 0, "ring output valid always follows the input by one cycle");
     check(settings_faults == 0, "no settings fault over the whole run");
