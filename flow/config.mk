@@ -40,9 +40,11 @@ export POST_FLOORPLAN_TCL = $(LIMAY_FLOW)/scan_replace.tcl
 export IO_CONSTRAINTS = $(LIMAY_FLOW)/pins.tcl
 # Every pin where release 1.0 put it, so that the LEF abstract stays release 1.0's: place_pins
 # followed the netlist, and release 1.2's moved pins along their edges (trial t1c's abstract
-# differed from release 1.0's in 3,777 diff lines). With every pin placed at the floorplan, the
-# io_placement step keeps them, and pins.tcl's regions, which they meet, only document the plan.
+# differed from release 1.0's in 3,777 diff lines). The pins are placed at the floorplan, and
+# again after the io_placement step, whose stage drops FOOTPRINT_TCL and runs place_pins.
+# pins.tcl's regions, which the pins meet, only document the plan.
 export FOOTPRINT_TCL = $(LIMAY_FLOW)/pins_frozen.tcl
+export POST_IO_PLACEMENT_TCL = $(LIMAY_FLOW)/pins_restore.tcl
 export MACRO_PLACEMENT_TCL = $(LIMAY_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
