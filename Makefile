@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/limay_pce.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-test cases docs lint bench mutants coverage early check-floorplan signoff signoff-checks clean
+.PHONY: all ci model-test cases docs lint unit bench mutants coverage early check-floorplan signoff signoff-checks clean
 
 all: place
 
@@ -32,6 +32,14 @@ lint:
 	mkdir -p build/lint
 	echo 'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK); endmodule' > build/lint/kit_cells.sv
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module limay_pce scripts/lint.vlt build/lint/kit_cells.sv $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') rtl/models/*.sv
+
+# unit benches, each in its own folder under build/
+unit:
+	OUT=build/unit_control sh tests/unit/control/run.sh
+	OUT=build/unit_mapping sh tests/unit/mapping/run.sh
+	$(MAKE) -C tests/unit/compute run
+	OUT=build/unit_acceptance sh tests/unit/acceptance/run.sh
+	OUT=build/unit_reset sh tests/unit/reset/run.sh
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench

@@ -28,6 +28,7 @@ step cases python3 tests/gen_cases.py --check
 step docs make docs
 step lint make lint
 step xprop make xprop
+step unit make unit
 step own-checks make scripts-test
 step views-test make views-test
 step function signoff run signoff/limay_pce.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_function
