@@ -408,10 +408,13 @@ Acceptance
 An output list waits with crd_tready low until a tile slot is free, which is the case when the
 block holds fewer than two tiles in flight. A tile is in flight from the first beat of its output
 list until its drain has read its last row, or until it is abandoned. An input list waits with
-crd_tready low until the previous tile's mapping has ended. A list that breaks the order waits
-for neither and is consumed at once. Within a list crd_tready may drop at any beat, for instance
-while the mapper reads the bank that the list is written to. A rejected list is consumed at the
-same pace as a good one.
+crd_tready low until the previous tile's mapping has ended. Because crd_tuser is known only once
+a beat is taken, crd_tready for a first beat follows the list expected next, which is the input
+list after a good output list and an output list otherwise. A list that breaks the order therefore
+waits as the expected list would and is then consumed at once. Within a list crd_tready may drop at
+any beat, for instance while the mapper reads the bank that the list is written to. A rejected list
+is taken like a good one until its fault is found, and from then on at one beat per cycle while
+crd_tvalid is high.
 
 
 Read manager
@@ -444,14 +447,17 @@ g. No burst crosses a 4 KiB boundary.
 
 A weight load is seven weight bursts in order, for the first tile after a core reset and for every
 tile whose layer id (LAYER bits 7:0) differs from the loaded one. It starts after the previous
-tile's mapping has ended. Fills follow the entries of the tiles in order, and the reference
-model's ``fill_sequence`` gives their addresses. A tile's line set is fetched afresh, because every
-tile clears the cache when it ends.
+tile's mapping has ended. A load that has started runs to its end even if its tile is abandoned,
+and its layer then counts as the loaded one. A weight load asks for each burst as soon as the one
+before has ended, so at most one line fill falls between two bursts of a load. Fills follow the
+entries of the tiles in order, and the reference model's ``fill_sequence`` gives their addresses.
+A tile's line set is fetched afresh, because every tile clears the cache when it ends.
 
 At most one burst is outstanding. The next AR is issued only after the beat with mem_rlast of the
 previous burst has been taken. mem_rready is high from the AR handshake until the last beat has
-been taken, and may stay high for one cycle after it. The partner must return exactly
-mem_arlen + 1 beats with mem_rlast on the last and must send no beat without an outstanding burst.
+been taken, may stay high for one cycle after it, and is low at every other time. The partner
+must return exactly mem_arlen + 1 beats with mem_rlast on the last and must send no beat without
+an outstanding burst.
 mem_arvalid, mem_araddr, mem_arlen, mem_arsize and mem_arburst hold their values from the cycle in
 which mem_arvalid rises until the handshake.
 
@@ -551,7 +557,7 @@ read-only registers are ignored.
      - COMMAND
      - wo
      - 0x0000_0000
-     - 0 SNAPSHOT, 1 CLEAR, reads 0
+     - 0 SNAPSHOT, 1 CLEAR, 31:2 ignored, reads 0
    * - 0x11
      - RING_STATUS
      - ro
@@ -597,9 +603,13 @@ Configuration fetch
 The core fetches its settings when a tile's output list starts. It raises a request, the ring
 copies FEAT_BASE, WEIGHT_BASE, LAYER and the four biases into a held image and raises an
 acknowledge, the core takes the image and drops the request, and the ring drops the acknowledge.
-The image is loaded only on a request and is not reset. A register write therefore takes effect
-for the next tile whose fetch follows it, and never for a tile already started. A write taken on
-the same ring_clk edge as the copy is not in that image.
+The image is loaded only on a request and is not reset. The copy is made on the ring_clk edge
+that raises the acknowledge, the third or fourth edge after the request rises, and the core takes
+the image within four clk cycles of that edge. Fetches are made one at a time, the older tile's
+first, and the exchange of an abandoned tile still finishes. A register write is in a tile's
+image when the ring takes it on an edge before the copy, which is made at most 19 ring_clk cycles
+after the first beat of the tile's output list is accepted, or later by as long as a ring reset
+holds an acknowledge back.
 
 Status snapshot
 ---------------
@@ -618,12 +628,12 @@ Resets
 ======
 
 A reset is asserted when its port falls and ends on the second rising edge of its clock after the
-port rises, when the synchronizer releases it. In test_mode the synchronizer is bypassed and the
-port acts directly. No port accepts a transfer while the logic behind it is in reset. Every valid
-and ready output of the domain drops as soon as the reset port falls and stays low until the reset
-has ended. A transfer offered in the first cycle after the reset ends is either accepted or waits
-with ready low, and is never lost or taken twice. A ring packet that arrives in the first ring_clk
-cycle after a ring reset ends is handled normally.
+port rises, when the synchronizer releases it. The domain is still reset on that edge, so a ring
+packet sampled on it is dropped, and one sampled on the next edge is handled. In test_mode the
+synchronizer is bypassed and the port acts directly. No port accepts a transfer while the logic
+behind it is in reset. Every valid and ready output of the domain drops as soon as the reset port
+falls and stays low until the reset has ended. A transfer offered in the first cycle after the
+reset ends is either accepted or waits with ready low, and is never lost or taken twice.
 
 .. list-table::
    :header-rows: 1
@@ -661,16 +671,20 @@ cycle after a ring reset ends is handled normally.
      - kept
    * - snapshot registers and SNAPSHOT_BUSY
      - kept
-     - reset to 0
+     - reset to 0, except that SNAPSHOT_BUSY stays 1 until the ring sees the core's acknowledge
+       low
    * - configuration fetch
-     - the core's request drops, and the ring drops its acknowledge when it sees that
-     - a fetch in progress completes after the reset with the image reloaded from the reset
-       values, unless the core had already taken the image
+     - a request already raised stays up until the ring answers it, the image is dropped, and the
+       next tile fetches afresh
+     - a fetch already acknowledged completes with the image from before the reset, and one not
+       yet acknowledged is answered after the reset with the reset values and any write taken
+       since
    * - status snapshot
-     - a request not yet answered is answered after the reset with the cleared status, and one
-       already answered completes normally
-     - the request drops and the core drops its acknowledge. A clear is done only when the core
-       had already made the copy. The snapshot registers stay at 0.
+     - a request that meets the reset completes with either the values copied before the reset
+       or the cleared status, never a mixture of the two
+     - the request drops and the core drops its acknowledge. The core can still make its copy
+       until it sees the request drop, and with CLEAR set the values cleared then are lost. The
+       snapshot registers stay at 0.
    * - ring packets
      - unaffected
      - the packet in the stage when the reset is asserted and every packet that arrives during
@@ -716,7 +730,7 @@ Where requests meet
      - the order is free, the requester that asks first goes first, and on a tie the fill goes
        first. Either waits for at most one burst of the other.
    * - a register write during a tile
-     - takes effect at the next tile's configuration fetch
+     - see Configuration fetch
    * - a register read and a write to the same register
      - a read returns the value before the edge at which it is taken, and packets are taken in
        ring order

@@ -109,8 +109,9 @@ list, the key slots beyond the list are written as 32'hFFFF_FFFF.
 Each tile sends its output list first and its input list second. An output list may start while
 a slot is free, and an input list may start once the input bank is free (the previous tile's
 mapping has ended) and an output list is waiting for it. Until then the list waits with
-crd_tready low. A list that breaks the order does not wait and is consumed at once, so a wrong
-order cannot hang the stream.
+crd_tready low. Since crd_tuser is known only once a beat is taken, crd_tready for a
+first beat follows the list expected next. A list that breaks the order waits as that list would
+and is then consumed at once, so a wrong order cannot hang the stream.
 
 A list is rejected when it breaks the order, holds more than 32 beats (output) or 64 beats
 (input), changes crd_tuser before crd_tlast, has keys that are not strictly ascending within and
@@ -530,18 +531,20 @@ gate levels between flops. An 8 x 8 multiply is about 14 levels and a 32-bit add
 each multiply and each accumulation gets a stage.
 
 Only the two four-phase exchanges cross between the clocks. Each request and acknowledge passes a
-two-flop synchronizer (``limay_sync``), and the image it qualifies is held stable from before the
-signal rises until after it falls, so the image needs no synchronizer.
+two-flop synchronizer (``limay_sync``), and the image it qualifies is written on the edge that
+raises the signal and then held until after it falls, so the image needs no synchronizer.
 
 Resets
 ------
 
-Each domain has its own reset, rst_n for clk and ring_rst_n for ring_clk. Each is asserted
-asynchronously and released through a two-stage synchronizer (``limay_reset_sync``), and the logic
-sees a synchronous, active-high reset, because the ASAP7 scan flops have no asynchronous reset.
-The asynchronous reset also forces the valid and ready outputs of its domain low at once, so no
-transfer completes on the first edge of a reset. rst_n is also the reset of the three AXI
-interfaces' partners, which the accelerator top resets with it.
+Each domain has its own reset, rst_n for clk and ring_rst_n for ring_clk. The port clears both
+flops of a two-stage synchronizer (``limay_reset_sync``) asynchronously, so the domain reset is
+asserted as soon as the port falls, even for a pulse between two clock edges, and it is released
+on the second rising edge of the clock after the port rises. The rest of the logic sees a
+synchronous, active-high reset, because the ASAP7 scan flops have no asynchronous clear. The domain
+reset also forces the valid and ready outputs of its domain low from the fall of the port until
+the reset has ended, so no transfer completes during a reset. rst_n is also the reset of the three
+AXI interfaces' partners, which the accelerator top resets with it.
 
 A core reset alone abandons the tiles in flight, empties the map queue, the pending weight queue
 and the list state of both banks, clears the cache's valid bits, the row flags, the sticky bits
@@ -551,21 +554,25 @@ registers, the configuration image and the status snapshot keep their values.
 A ring reset alone returns the registers and the snapshot to their reset values and holds
 ring_out_valid low. The core finishes its tiles with the settings they fetched. A tile whose
 configuration fetch meets the ring reset runs either with the settings from before the reset or
-with the reset values, depending on whether the core took the image before the ring reloaded it,
+with the reset values, depending on whether the ring had acknowledged the fetch before the reset,
 and never with a mixture.
 
-Either reset returns both exchanges to idle from any state, because each side only follows the
-other's level. The interface document lists the outcome of each reset against the traffic at each
-port.
+A reset never restarts an exchange, because each side only follows the other's level. An
+acknowledge stays high through a reset of its own side until the request falls, and a new one
+waits for the end of that reset. A ring reset drops a status request, and a core reset leaves a
+configuration request up until it is answered and drops that image. The interface document lists
+the outcome of each reset against the traffic at each port.
 
 Modes
 -----
 
 There are two modes, func and shift. In shift, scan_en and test_mode are 1 and both clocks run at
-10 ns (100 MHz). Every flop is on a scan chain, eight chains on clk and one on ring_clk, stitched
-by placement, and no chain ends on the first stage of a synchronizer. Clock gates are the kit's
-ICGx1_ASAP7_75t_L behind ``limay_clock_gate``, with the test enable driven by scan_en. In test_mode
-the reset synchronizers are bypassed, so the reset ports control each domain directly.
+10 ns (100 MHz). Every flop but the four of the two reset synchronizers is on a scan chain, eight
+chains on clk and one on ring_clk, stitched by placement, and no chain ends on the first stage of a
+synchronizer. The four reset synchronizer flops are DFFASRHQNx1_ASAP7_75t_L, for which the kit has
+no scan twin, and they steer nothing in test_mode. Clock gates are the kit's ICGx1_ASAP7_75t_L
+behind ``limay_clock_gate``, with the test enable driven by scan_en. In test_mode the reset
+synchronizers are bypassed, so the reset ports control each domain directly.
 
 
 Floorplan
