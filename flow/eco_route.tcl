@@ -53,8 +53,11 @@ for {set attempt 1} {[catch {tee -variable route_log [list eco_route $route_args
     utl::error FLW 977 "detailed routing of the ECO failed: $message"
   }
   foreach {- pin} $pins {
-    set pin [string map {\\ {}} $pin]
+    # the database's names keep the netlist's escaped brackets, which the router prints as they are
     set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 978 "DRT-1231 names $pin, which is not a connected pin"
     }
