@@ -189,6 +189,32 @@ The top's tile-to-tile buses use every third M7 track across the block: track k 
 M7 grid, x = 0.016 + 0.064k um from the die's west edge, for every k that is a multiple of 3. The
 block puts no shape on those tracks, power vias included.
 
+Mended RTL after release 1.1
+============================
+
+Releases 1.0 and 1.1 carry five defects that main mends (the README lists them with their
+tests). A top that holds release 1.1 meets these:
+
+- An output list can be accepted two beats ahead while it must wait, and a tile's settings are
+  fetched only when its first beat leaves the loader, which can be microseconds after the beat was
+  accepted. A register write made after a tile's lists were accepted can therefore reach that
+  tile.
+- A reset is asserted two clock edges after its port falls, a pulse between two edges is not seen,
+  and the handshake outputs return as soon as the port rises, before the reset has ended.
+- After an output list rejected on its last beat, the next tile can be mapped from the rejected
+  list.
+- A four-state simulation of the RTL shows unknown control outputs once the mapper pushes five or
+  more entries in a cycle. The synthesized netlist is not affected.
+- A status snapshot that meets a core reset can be answered with a mixture of old and cleared
+  counters.
+
+The mends keep every port, the register map and the cycle counts. The interface document
+describes the mended behaviour, including when a register write is in a tile's settings
+(Configuration fetch). No release carries the mends yet: their layout (run v8) has not reached the
+sign-off. When it does, the netlist, SPEF, GDS, Liberty views and SDC change, the four reset
+synchronizer flops are off the scan chains, and the LEF abstract is meant to stay release 1.0's
+(run v8's routed database has its MD5).
+
 Clocks and resets
 =================
 

@@ -308,6 +308,15 @@ at both corners once a clock tree exists.
      - 0
      - clean
      - 72,601 cells
+   * - v8
+     - 2984193
+     - layout of the mended RTL from a fresh clone: routed clean, stopped in the ECO's routing by FLW-0978 (a lookup fault of flow/eco_route.tcl, fixed at 54106bd); not signed off
+     - -0.77 (ECO, before repair)
+     - 
+     - -14.2 FF (ECO, before repair)
+     - 0
+     - clean before the ECO
+     - 77,327 cells at placement
 
 Release 1.0
 -----------
@@ -363,4 +372,5 @@ Records
 - Release 1.2's first run and the tree trials (runs w1, t1a to t7, v5, v6)
 - Release run of 1.2 from a clean clone (run v7), not a release., with trial t1c routed and
   signed off, the global-route reading of the clock and the leaf trim, and the abstract's pins.
+- Layout of the mended RTL (run v8), stopped in the ECO's routing.
 - RTL freeze.

@@ -70,7 +70,8 @@ sign-off, with coverage at 99.1% of lines and 99.2% of branches. Its outline: di
 177.120 um (37,645.8 um2, aspect 1.2000), core 209.952 x 174.960 um (36,733.2 um2), 46.02%
 starting utilization (run p1) and 52% after the clock tree and global routing (run g3). A later
 RTL change names the report, review or failing test that calls for it. The record is in runs/
-(RTL freeze).
+(RTL freeze). The RTL has changed since for release 1.2's area recovery (frozen again at 073143d)
+and for the five defects below.
 
 ## Status
 
@@ -186,12 +187,71 @@ Open:
   better at SS than the sources on run r5's layout. The abstract as handed over has not been
   routed over in a trial top with its supply pins as pins (runs/, closure run).
 
+## RTL defects mended on main
+
+Five defects were found in the RTL after release 1.1, each against the interface document and the
+specification. Releases 1.0 and 1.1 and the RTL frozen for 1.2 carry all five; main mends them,
+and each has a test in the unit benches or the four-state check that fails on the old RTL and
+passes now (`make unit`, `make xprop`). CI (.ci/run) on a fresh clone of 2984193 with a clean
+environment passed all 11 steps in about 21 minutes; the top-level bench's 15 runs, 30 of 30 and
+20 of 20 mutants, and 99.60% of lines and 99.35% of branches covered, with map_cycles 2,362 as
+before.
+
+| defect | mend | test | commit |
+|---|---|---|---|
+| the list loader took two beats of a list that had to wait, and started the tile (slot, parity, configuration fetch) only when its head beat was consumed, so a settings write after a tile's lists were accepted could reach that tile and LIST_ERROR came late | a list's first beat is taken only when the expected list may start, and the tile starts when that beat reaches the head register | acceptance bench: acceptance_wait, input_wait, settings_fetch, list_error_timing, order_break | 40fb35b |
+| a list rejected on its last beat let the next output list start before tile control took the abandon, and the tile after it was mapped from the abandoned list | a first beat waits until tile control has taken the pulses of the list before | acceptance bench: reject_last_beat (three cases) | 40fb35b |
+| a reset asserted two edges after its port fell, a pulse between two edges was never seen, and the handshake outputs followed the port, not the domain reset | both synchronizer flops are cleared by the port (DFFASRHQNx1), and the five valid and ready outputs are gated by the domain reset | reset bench (rst_n across zero, one and two edges, ring_rst_n across two), control bench: ring_reset_short, ring_reset_packets | d652b10 |
+| the map queue indexed its push lanes with a signed difference, so a four-state simulator stored lanes 4 to 7 of a wide push as unknown | an unsigned 3-bit index | `make xprop`, now with eight dense tiles after reset | 538ae46 |
+| after a core reset tile control answered an answered status request again and rewrote the image while the ring could sample it; the ring reset cleared stat_clear and cfg_ack mid-exchange | no reset restarts an exchange: each side follows the other's level | control bench: status_core_reset | 63012ec |
+
+The kit has no scan flop with an asynchronous clear, so the four reset synchronizer flops are the
+only flops off the scan chains (specification, Modes). The place stage's io_placement step moved
+the frozen pins in run v7; from fc4d9c9 they are put back after it.
+
+Run v8 (2984193, runs/, run v8) lays out the mended RTL: `make signoff` from a fresh clone with an
+empty build folder and a clean environment. It placed the pins where release 1.0 put them (the
+routed database's abstract has release 1.0's MD5), routed clean (558.7 mm, 1 h 42 min) and made
+the ECO's repair (slow setup -0.77 to +7.3 ps and fast hold -14.2 to +12.0 ps in its own
+reading), then stopped in the ECO's routing with FLW-0978: flow/eco_route.tcl looked up a pin that
+the router could not reach (DRT-1231) without the escaped brackets that the database keeps in
+instance names. The lookup is fixed at 54106bd. The ECO's routing, the final stage, the views,
+the own scripts and the sign-off of the mended RTL have not run to their end, so main's RTL is not
+signed off, and no release carries the mends. Hold cells in run v8: 1,751 after the tree stage and
+2,008 after global route (run v7: 2,812 and 3,262). Its leaf trim again made RVT leaf drivers,
+which the floorplan check does not allow (run v7). runs/route_v8_pre_eco.png is its routed
+database before the ECO.
+
+Open for the mended RTL:
+- The layout: a `make signoff` from a fresh clone at or after 54106bd, its own scripts and the
+  sign-off, and the README's and integration notes' figures from it.
+- A LIST_ERROR of a fault in the middle of a list can be late by the wait of the good beat ahead
+  of it for a mapper read of the output bank (up to about 32 cycles by reading the RTL, 5 seen in
+  the top-level bench). The acceptance bench checks LIST_ERROR within 16 cycles of the last beat for one rejected
+  list of two beats, a bound of its own, since the documents give none.
+- OpenSTA does not time a flop's clear-to-output arc by default, so the flow's reports leave out
+  the path from a reset port through the synchronizer's clear to the gated handshake outputs;
+  whether the sign-off times it has not been read. With the arcs enabled in OpenSTA on a floorplan
+  netlist of the mended RTL: rst_n to crd_tready 287 ps against 549 ps, ring_rst_n to
+  ring_out_valid 249 ps against 3,000 ps.
+- The exchange flops that follow the other side's level (cfg_req, cfg_ack, stat_copy, stat_ack,
+  stat_clear) have no reset. In four-state simulation they become known once the request they
+  follow is known low, which needs the core reset to outlast the first ring_clk edge of the ring
+  reset by about three clk cycles at power-up; `make xprop` holds its resets that long. The
+  sign-off's gate-level simulation of the synthesized netlist passed (run v8's clone), that of the
+  final netlist has not run.
+- Status snapshot under a ring reset: the Resets table's sentence that SNAPSHOT_BUSY stays 1 until
+  the ring sees the core's acknowledge low comes from reading the RTL, not from a simulation.
+- The four-state check counts result rows, not their values, and its wide pushes are counted by
+  its case generator, not in the bench.
+
 ## Release 1.2, in progress
 
 Release 1.2 takes out the cells and power that the block carries beyond its plan, at release
-1.1's outline, pins, grid and LEF abstract. It is not released: no run of it has reached the
-sign-off yet, so release 1.1 (48f23e4) stays the released block and the targets table above
-gives 1.1's figures. What stands so far, by commit and run:
+1.1's outline, pins, grid and LEF abstract. It is not released, and it waits for the defect mends
+above: release 1.1 (48f23e4) stays the released block and the targets table above gives 1.1's
+figures. The runs below are of release 1.2's RTL before the mends. What stands so far, by commit
+and run:
 
 | item | 1.2 | 1.1 | from |
 |---|---|---|---|
@@ -288,7 +348,8 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, case files, documents, lint, four-state reset check, the own checks' pass and fail cases, the views check's cases, `signoff --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, `signoff --early` on the placed database |
+| `bash .ci/run` | the test command: model self-test, case files, documents, lint, four-state reset check, unit benches, the own checks' pass and fail cases, the views check's cases, `signoff --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, `signoff --early` on the placed database |
+| `make unit` | the unit benches: control, mapping, compute, acceptance (list acceptance, rejection, settings fetch) and reset (short resets at the ports) |
 | `make bench` | `signoff run signoff/limay_pce.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow into build/flow |
 | `make scan`, `make cts`, `make grt`, `make route` | the later stages, each from the previous stage's database |
@@ -297,7 +358,7 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 | `make flow-all` | every stage from synthesis to GDS, the ECO included |
 | `make signoff` | `make flow-all`, then `make signoff-checks` (outside CI) |
 | `make signoff-checks` | the own scripts on the final layout (scan flush, four-state reset, Vt mix, reserved tracks, floorplan, clock report, reserved-track coupling, views), then `signoff run signoff/limay_pce.toml` |
-| `make scan-flush`, `make xprop` | scan flush through every chain, four-state reset check |
+| `make scan-flush`, `make xprop` | scan flush through every chain, four-state check of the RTL in Icarus from reset through eight dense tiles |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `make reserved-coupling` | timing of 6_final.odb with a switching M7 wire on every reserved track (specification, Sign-off), in both modes at the flow's slow and fast corners beside the block's own figures. Track couplings count twice in late analysis and not at all in early analysis. It fails on a negative slack. Parasitics, logs and the coupled nets are written to build/reserved_coupling. |
 | `bash tests/cases/scripts/coupling_gcd.sh` | the same run on ORFS's asap7 gcd, routed with the reserved-track blockages (about 3 min, outside CI). It passes at a relaxed clock and fails at one where only the track coupling makes the slack negative. |
