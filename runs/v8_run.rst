@@ -102,8 +102,11 @@ database keeps the netlist's escaped brackets in instance names, so the lookup f
 the script stopped on a connected pin (net9234 in 5_4_eco_edit.odb, found under the printed name).
 Earlier runs never met DRT-1231 on a name with brackets. From 54106bd the script looks the name up
 as printed, then unescaped. ``make eco``, ``make final`` and ``make signoff-checks`` were started
-again in the clone at 54106bd at 00:52; they had not ended when this record was written, and the
-session's end stops them, so their results are not recorded here.
+again in the clone at 54106bd at 00:52. The ECO's repair gave the same figures (FLW-0972, FLW-0974),
+the router met DRT-1231 on the same pin at 01:23:48, and the script then found the pin, destroyed
+its net's wires and started the routing again (``[INFO FLW-0979] 1 pins without access, their nets
+are routed again``, 01:27:02). That routing had not ended when this record was written, and the
+session's end stops it, so no later result of the restart is recorded here.
 
 Against run v7
 --------------
