@@ -2,6 +2,29 @@
 # whose wires are kept wherever the edits left them, and writes 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_edit.odb 5_route.sdc
+
+# DRT-1231 (a pin without an access point) stops the router in its first iteration, on nets whose
+# neighbours the ECO moved. The session then adds the named pins' nets to 5_eco_access_nets.txt
+# and stops with FLW-0979, and the eco target starts a new session (flow/flow.mk), which destroys
+# those nets' wires before it routes. A second detailed_route in the same session is not used: in
+# run v8 it left 344 violations that its later passes, each over in under a second, did not touch.
+set block [ord::get_db_block]
+set access_nets $::env(REPORTS_DIR)/5_eco_access_nets.txt
+if {[file exists $access_nets]} {
+  set channel [open $access_nets]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 964 "$access_nets names $name, which is not a net of 5_4_eco_edit.odb"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 988 "wires of $name destroyed (DRT-1231 in an earlier session)"
+  }
+  close $channel
+}
 set_propagated_clock [all_clocks]
 # the router's settings of the flow's detailed routing step
 set route_args {}
@@ -46,10 +69,9 @@ proc eco_route {arguments} {
     utl::error FLW 987 "[detailed_route_num_drvs] routing violations left after the ECO's routing"
   }
 }
-set block [ord::get_db_block]
-for {set attempt 1} {[catch {tee -variable route_log [list eco_route $route_args]} message]} {incr attempt} {
+if {[catch {tee -variable route_log [list eco_route $route_args]} message]} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || ![llength $pins]} {
+  if {![llength $pins]} {
     utl::error FLW 977 "detailed routing of the ECO failed: $message"
   }
   foreach {- pin} $pins {
@@ -61,15 +83,13 @@ for {set attempt 1} {[catch {tee -variable route_log [list eco_route $route_args
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 978 "DRT-1231 names $pin, which is not a connected pin"
     }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    foreach file [list $access_nets $::env(REPORTS_DIR)/5_eco_rerouted.txt] {
+      set listing [open $file a]
+      puts $listing [[$iterm getNet] getName]
+      close $listing
     }
-    set listing [open $::env(REPORTS_DIR)/5_eco_rerouted.txt a]
-    puts $listing [[$iterm getNet] getName]
-    close $listing
   }
-  utl::info FLW 979 "[expr {[llength $pins] / 2}] pins without access, their nets are routed again"
+  utl::error FLW 979 "[expr {[llength $pins] / 2}] pins without access: their nets are added to $access_nets for a new session"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -84,12 +84,19 @@ route:
 # Timing ECO on the routed database (flow/eco.tcl), from the route's own copy, so that it can be
 # run again: parasitics with a wire on every reserved M7 track, extracted in a session of their
 # own (flow/eco_extract.tcl), then the repair (flow/eco.tcl, 5_4_eco_edit.odb) and its routing
-# (flow/eco_route.tcl, 5_route.odb), each from the database of the step before.
+# (flow/eco_route.tcl, 5_route.odb), each from the database of the step before. A routing session
+# that stops on DRT-1231 lists the pins' nets and ends with FLW-0979; the next session, in a new
+# process, destroys their wires and routes again, up to three sessions (logs 5_5_eco_route,
+# 5_5_eco_route_2, 5_5_eco_route_3).
 eco:
 	test -f $(FLOW_RESULTS)/5_route_pre_eco.odb
+	rm -f $(subst /results/,/reports/,$(FLOW_RESULTS))/5_eco_access_nets.txt
 	$(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	for stem in 5_5_eco_route 5_5_eco_route_2 5_5_eco_route_3; do \
+	  $(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$$stem && exit 0; \
+	  grep -q 'FLW-0979' $(subst /results/,/logs/,$(FLOW_RESULTS))/$$stem.log || exit 1; \
+	done; exit 1
 
 # fill, final netlist and DEF, extraction and GDS
 final:
