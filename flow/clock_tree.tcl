@@ -95,6 +95,39 @@ proc clock_tree::nets {port} {
   return $found
 }
 
+# drivers of the ungated leaf nets of a clock network: from the port through buffers and inverters
+# only, a net with a register among its loads is a leaf. Registers are every sequential cell but
+# the clock gates, so that the walk stops at a flop of any kind (run v8 walked on through the
+# reset synchronizer's DFFASRHQNx1 flops, which are not scan flops, into the data logic). A load
+# that is neither a register, a clock gate, a macro, a buffer nor an inverter stops the flow.
+proc clock_tree::ungated_leaf_buffers {port} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set leaf 0
+    foreach iterm [loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[is_register $iterm]} {
+        set leaf 1
+      } elseif {[string match {[BI][UN][FV]*} [$master getName]]} {
+        set next [output [$iterm getInst]]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {![string match ICG* [$master getName]] && [$master getType] ne "BLOCK"} {
+        utl::error FLW 982 "clock net [$net getName] of $port feeds [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([$master getName]), which is neither a register, a clock gate, a macro, a buffer nor an inverter"
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$leaf && $driver ne "NULL"} {
+      lappend found [$driver getInst]
+    }
+  }
+  return $found
+}
+
 proc clock_tree::median {values} {
   set values [lsort -integer $values]
   return [lindex $values [expr {[llength $values] / 2}]]

@@ -8,32 +8,7 @@ clock_tree::move_tap_registers clk
 clock_tree::place_leaf_buffers clk 5
 
 # leaf buffers of the ungated clk tree
-set leaf_buffers {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets end]
-  set nets [lrange $nets 0 end-1]
-  set driver [$net getFirstOutput]
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[string match SDF* [$master getName]]} {
-      set leaf 1
-    } elseif {![string match ICG* [$master getName]] && [$master getType] ne "BLOCK"} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  if {$leaf && $driver ne "NULL"} {
-    lappend leaf_buffers [$driver getInst]
-  }
-}
+set leaf_buffers [clock_tree::ungated_leaf_buffers clk]
 
 # Each SRAM gets a clock buffer of its own beside its pins, fed by the net that feeds the nearest
 # leaf buffer. It then switches with the registers of that leaf, whose own load stays as built.

@@ -79,6 +79,10 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 eco_clock::run
+# a connectivity edit of one run's database, outside the flow (flow/eco_sram_clock.tcl)
+if {[info exists ::env(LIMAY_ECO_PRE_REPAIR_TCL)] && $::env(LIMAY_ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(LIMAY_ECO_PRE_REPAIR_TCL)
+}
 # Placement estimates, so that the repair estimates the nets that it makes or changes (without
 # them it gave its new nets no wire, EST-0027 on run r6); the extracted parasitics again for
 # every net; and estimates for the clock nets edited above. The clock edits come before the
