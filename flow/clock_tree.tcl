@@ -99,7 +99,8 @@ proc clock_tree::nets {port} {
 # only, a net with a register among its loads is a leaf. Registers are every sequential cell but
 # the clock gates, so that the walk stops at a flop of any kind (run v8 walked on through the
 # reset synchronizer's DFFASRHQNx1 flops, which are not scan flops, into the data logic). A load
-# that is neither a register, a clock gate, a macro, a buffer nor an inverter stops the flow.
+# that is neither a register, a clock gate, a macro, a buffer nor an inverter stops the flow
+# (seen on run v8's database with CKINVDC dummy loads not yet allowed: FLW-0982).
 proc clock_tree::ungated_leaf_buffers {port} {
   set found {}
   set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -111,7 +112,8 @@ proc clock_tree::ungated_leaf_buffers {port} {
       set master [[$iterm getInst] getMaster]
       if {[is_register $iterm]} {
         set leaf 1
-      } elseif {[string match {[BI][UN][FV]*} [$master getName]]} {
+      } elseif {[string match {[BI][UN][FV]*} [$master getName]] || [string match CKINV* [$master getName]]} {
+        # CKINVDC cells are the tree builder's dummy loads, whose outputs drive nothing
         set next [output [$iterm getInst]]
         if {$next ne "NULL"} {
           lappend pending $next
