@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $feeds [$leaf getName]]} {
     set index [dict size $feeds]
     set feed [odb::dbInst_create $block [$inst getMaster] sram_clock_feed_$index]
-    set net [odb::dbNet_create $block sram_clock_feed_$index]
+    set net [odb::dbNet_create $block sram_clock_feed_${index}_net]
     $net setSigType CLOCK
     set parent [[$leaf findITerm A] getNet]
     [$feed findITerm A] connect $parent
