@@ -210,10 +210,10 @@ tests). A top that holds release 1.1 meets these:
 
 The mends keep every port, the register map and the cycle counts. The interface document
 describes the mended behaviour, including when a register write is in a tile's settings
-(Configuration fetch). No release carries the mends yet: their layout (run v8) has not reached the
-sign-off. When it does, the netlist, SPEF, GDS, Liberty views and SDC change, the four reset
-synchronizer flops are off the scan chains, and the LEF abstract is meant to stay release 1.0's
-(run v8's routed database has its MD5).
+(Configuration fetch). No release carries the mends yet. Their layout, run v8 (README, RTL
+defects mended on main), is routed and its sign-off fails only on the recorded figures, but it misses hold at FF (+4.19 ps against +6 ps) and the reserved-track coupling run, so it is not a release. With the mends the netlist, SPEF, GDS, Liberty views and SDC
+change, the four reset synchronizer flops are off the scan chains, and the LEF abstract stays
+release 1.0's (run v8's final abstract has its MD5).
 
 Clocks and resets
 =================

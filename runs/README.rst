@@ -310,13 +310,13 @@ at both corners once a clock tree exists.
      - 72,601 cells
    * - v8
      - 2984193
-     - layout of the mended RTL from a fresh clone: routed clean, stopped in the ECO's routing by FLW-0978 (a lookup fault of flow/eco_route.tcl, fixed at 54106bd); not signed off
-     - -0.77 (ECO, before repair)
+     - layout of the mended RTL from a fresh clone to detailed routing; ECO, final stage and sign-off again at 54106bd, 4959ea0 and a95c1cf after faults of the flow's scripts; the sign-off at 4959ea0 found three SRAMs clocked from a data net (tree stage, mended at 59fb7fb), run v8's database mended by flow/eco_sram_clock.tcl in its ECO at a95c1cf; sign-off at 1ff2019 fails on record only (28 passed); own floorplan, clock report (skew 60.4 ps) and coupling (setup -2.03 ps, hold +0.79 ps) fail; hold +4.19 ps misses +6; not a release
+     - +12.2 (sign-off)
      - 
-     - -14.2 FF (ECO, before repair)
+     - +4.19 (sign-off)
      - 0
-     - clean before the ECO
-     - 77,327 cells at placement
+     - clean
+     - 71,353 cells
 
 Release 1.0
 -----------
@@ -372,5 +372,5 @@ Records
 - Release 1.2's first run and the tree trials (runs w1, t1a to t7, v5, v6)
 - Release run of 1.2 from a clean clone (run v7), not a release., with trial t1c routed and
   signed off, the global-route reading of the clock and the leaf trim, and the abstract's pins.
-- Layout of the mended RTL (run v8), stopped in the ECO's routing.
+- Layout of the mended RTL (run v8), with run v9's start in a second clone.
 - RTL freeze.

@@ -209,22 +209,43 @@ The kit has no scan flop with an asynchronous clear, so the four reset synchroni
 only flops off the scan chains (specification, Modes). The place stage's io_placement step moved
 the frozen pins in run v7; from fc4d9c9 they are put back after it.
 
-Run v8 (2984193, runs/, run v8) lays out the mended RTL: `make signoff` from a fresh clone with an
-empty build folder and a clean environment. It placed the pins where release 1.0 put them (the
-routed database's abstract has release 1.0's MD5), routed clean (558.7 mm, 1 h 42 min) and made
-the ECO's repair (slow setup -0.77 to +7.3 ps and fast hold -14.2 to +12.0 ps in its own
-reading), then stopped in the ECO's routing with FLW-0978: flow/eco_route.tcl looked up a pin that
-the router could not reach (DRT-1231) without the escaped brackets that the database keeps in
-instance names. The lookup is fixed at 54106bd. The ECO's routing, the final stage, the views,
-the own scripts and the sign-off of the mended RTL have not run to their end, so main's RTL is not
-signed off, and no release carries the mends. Hold cells in run v8: 1,751 after the tree stage and
-2,008 after global route (run v7: 2,812 and 3,262). Its leaf trim again made RVT leaf drivers,
-which the floorplan check does not allow (run v7). runs/route_v8_pre_eco.png is its routed
-database before the ECO.
+Run v8 (runs/, run v8) lays out the mended RTL: `make signoff` at 2984193 from a fresh clone with
+an empty build folder and a clean environment up to detailed routing, then the timing ECO, the
+final stage and the sign-off again in the same clone after each of three faults of the flow's own
+scripts, each mended on main: the ECO routing's pin lookup (54106bd), its retry after DRT-1231 in
+the same session (4959ea0: a new session now), and the tree stage's search for the SRAM clock
+buffers' feed, which walked through the new reset synchronizer flops into the data logic and fed
+three SRAMs from a data net (e55d19c, 59fb7fb). The sign-off found the last: its first run on this
+layout (4959ea0) failed gate-level simulation, equivalence, the RTL check, constraints, power and
+IR drop on those three macros. Run v8's routed database is mended by a connectivity edit inside
+its timing ECO (flow/eco_sram_clock.tcl, run at a95c1cf on that database with
+`make eco LIMAY_ECO_PRE_REPAIR_TCL=$PWD/flow/eco_sram_clock.tcl`), whose feed net was then renamed
+apart from its buffer (flow/eco_sram_clock_rename.tcl at 1ff2019, before `make final`: the
+netlist had declared one name twice). A new run at or after 59fb7fb builds the tree right and
+needs neither script, and CI runs neither. The sign-off
+of run v8 at 1ff2019 gives SIGNOFF FAIL with 28 checks passed and only record failed, since
+runs/signoff.csv holds release 1.1's figures and is renewed only by a release run: setup +12.2 ps,
+hold +4.19 ps (the specification's +6 ps at FF is missed), 80.84 mW, 71,353 cells, 562.65 mm, LVS,
+DRC, gate-level simulation, equivalence and IR drop passing, and the LEF abstract equal to
+release 1.0's. Own scripts: 5 pass; floorplan fails (438 RVT leaf drivers from the trim), the clock
+report fails (mean insertion 346.8 ps, skew 60.4 ps against 60 ps), and the reserved-track
+coupling run fails (func setup -2.03 ps at SS, fast hold +0.79 ps). So main's RTL is laid out but
+not signed off, and no release carries the mends: release 1.1 (48f23e4) stays the released block.
+runs/route_v8.png is its final layout.
 
 Open for the mended RTL:
-- The layout: a `make signoff` from a fresh clone at or after 54106bd, its own scripts and the
-  sign-off, and the README's and integration notes' figures from it.
+- One `make signoff` at one commit of the mended RTL: run v8 is stages of 2984193 with the ECO and
+  sign-off of later commits. A run from a fresh clone at or after 1ff2019 (about 4 h) has not been
+  made, so the mended tree stage has run only to its own end (on run v9's scan database, not
+  routed). In it the three east SRAM clock buffers hang on clknet_4_14_0_clk_regs 26.5 to
+  101.7 um from its leaf buffer, without the feed buffer that run v8's edit adds, so that net's
+  slew and leaves may be slower than run v8's (117.9 ps estimated on run v8's database without
+  the feed buffer).
+- Hold at FF: +4.19 ps in run v8's sign-off and +0.79 ps in its coupling run (on
+  u_in_bank.u_macro/wd_in[242]) against +6 ps, although the ECO read +12.0 ps; not yet traced.
+  Setup with the reserved tracks filled: -2.03 ps. Skew 60.4 ps and RVT leaf drivers as in run v7.
+- ECO routing meets DRT-1231 on the same pin in every ECO of run v8 and then routes in a second
+  session: about 27 min of the router's first session are lost each time.
 - A LIST_ERROR of a fault in the middle of a list can be late by the wait of the good beat ahead
   of it for a mapper read of the output bank (up to about 32 cycles by reading the RTL, 5 seen in
   the top-level bench). The acceptance bench checks LIST_ERROR within 16 cycles of the last beat for one rejected
@@ -238,8 +259,7 @@ Open for the mended RTL:
   stat_clear) have no reset. In four-state simulation they become known once the request they
   follow is known low, which needs the core reset to outlast the first ring_clk edge of the ring
   reset by about three clk cycles at power-up; `make xprop` holds its resets that long. The
-  sign-off's gate-level simulation of the synthesized netlist passed (run v8's clone), that of the
-  final netlist has not run.
+  sign-off's gate-level simulation of run v8's final netlist passed.
 - Status snapshot under a ring reset: the Resets table's sentence that SNAPSHOT_BUSY stays 1 until
   the ring sees the core's acknowledge low comes from reading the RTL, not from a simulation.
 - The four-state check counts result rows, not their values, and its wide pushes are counted by
