@@ -694,6 +694,10 @@ reset ends is either accepted or waits with ready low, and is never lost or take
        rst_n, so a cut list, burst or packet is not resumed
      - the neighbouring ring stages are not reset
 
+Both resets together, as at power-up, act as each reset alone, except that a configuration request
+is dropped and not answered, and the next tile fetches afresh. The two resets must overlap by at
+least four clk cycles for this, and every handshake flop of both exchanges is then known.
+
 During a core reset crd_tready, mem_arvalid, mem_rready and res_tvalid are low. A list cut by the
 reset is lost, a burst cut by the reset is not completed, and a result packet cut by the reset is
 not resumed. During a ring reset ring_out_valid is low and ring_in_valid is ignored.

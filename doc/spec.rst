@@ -557,10 +557,16 @@ configuration fetch meets the ring reset runs either with the settings from befo
 with the reset values, depending on whether the ring had acknowledged the fetch before the reset,
 and never with a mixture.
 
-A reset never restarts an exchange, because each side only follows the other's level. An
-acknowledge stays high through a reset of its own side until the request falls, and a new one
+A reset of one side never restarts an exchange, because each side only follows the other's level.
+An acknowledge stays high through a reset of its own side until the request falls, and a new one
 waits for the end of that reset. A ring reset drops a status request, and a core reset leaves a
-configuration request up until it is answered and drops that image. The interface document lists
+configuration request up until it is answered and drops that image. Both resets together, as at
+power-up, also drop the configuration request. Tile control samples the ring reset through a
+two-flop synchronizer, and clears cfg_req while its own reset and the ring reset are both asserted.
+With the two resets overlapping by at least four clk cycles, the request is low before the ring's
+synchronizer samples it on the first ring_clk edge after ring_rst_n rises, so the ring raises no
+late acknowledge. The request, the acknowledge and the four synchronizer flops of the exchange are
+then known, and so is the status exchange, whose request the ring reset clears. The interface document lists
 the outcome of each reset against the traffic at each port.
 
 Modes

@@ -389,6 +389,7 @@ module limay_pce
   limay_tile_control u_tile_control (
     .clk             (clk),
     .reset           (core_reset),
+    .ring_reset      (ring_reset),
     .scan_en         (scan_en),
     .out_list_allow  (out_list_allow),
     .out_list_parity (out_list_parity),

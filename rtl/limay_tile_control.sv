@@ -3,6 +3,7 @@ module limay_tile_control
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  ring_reset,
   input  logic                  scan_en,
 
   // coordinate loader
@@ -205,10 +206,25 @@ module limay_tile_control
   assign fetch_start = |cfg_needed && !cfg_ack_seen;
   assign cfg_capture = cfg_req && cfg_ack_seen && fetch_live && !slot_abandon[fetch_owner];
 
-  // a core reset keeps a raised request up, because the ring may answer a dropped request late
-  // and that answer would be taken for the next tile's request
+  // A core reset alone keeps a raised request up, because the ring may answer a dropped request
+  // late and that answer would be taken for the next tile's request. Both resets together, as at
+  // power-up, drop it: the ring then raises no acknowledge, and with the two resets overlapping
+  // by four clk cycles the request is low before the ring's synchronizer samples it on the first
+  // ring_clk edge after ring_rst_n rises, so no late answer follows. This is the one flop of the
+  // exchange that a reset sets; the acknowledge and both synchronizers follow it.
+  logic ring_reset_seen;
+
+  limay_sync u_ring_reset_sync (
+    .clk (clk),
+    .d   (ring_reset),
+    .q   (ring_reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (cfg_req) begin
+    if (reset && ring_reset_seen) begin
+      cfg_req <= 1'b0;
+      fetch_live <= 1'b0;
+    end else if (cfg_req) begin
       if (reset || slot_abandon[fetch_owner]) begin
         fetch_live <= 1'b0;
       end

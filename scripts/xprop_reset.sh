@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Four-state check of limay_pce in Icarus, through reset and idle and then under traffic of dense tiles.
+# Four-state check of limay_pce in Icarus, through reset and idle and then under traffic of dense tiles,
+# first on the RTL and then on a netlist of it (yosys: processes, memories and the hierarchy mapped to
+# word-level gates, muxes and flops, nothing optimised), in which an unknown select stays unknown.
 # Any arguments replace the design's files, so that a stand-in top or an older RTL can show the check
-# failing. XPROP_OUT moves the build folder.
+# failing. XPROP_OUT moves the build folder, XPROP_LEVELS picks rtl, netlist or both.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,32 +37,88 @@ if ! python3 tests/cases/xprop/gen_xprop.py --check > "$out/cases.log" 2>&1; the
   exit 1
 fi
 
-# build
-if ! command -v iverilog > /dev/null || ! command -v vvp > /dev/null; then
-  echo "xprop: iverilog or vvp not on PATH"
-  exit 1
-fi
-if ! iverilog -g2012 -s limay_xprop_tb -o "$out/xprop.vvp" "${design[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
-  echo "xprop: Icarus could not build the design (log $out/build.log)"
-  grep -i "error" "$out/build.log" | head -n 20
+# tools
+for tool in iverilog vvp yosys yosys-config; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "xprop: $tool not on PATH"
+    exit 1
+  fi
+done
+yosys_share=$(yosys-config --datdir)
+if [ ! -f "$yosys_share/simlib.v" ]; then
+  echo "xprop: no simlib.v in yosys's data folder $yosys_share"
   exit 1
 fi
 
-# the build's notes, grouped by message
-echo "icarus notes (count, message):"
-sed -E 's/^[^:]*:[0-9]*: //; s/ \(the process [^)]*\)//; s/ \(\$[a-z]+\) / (task) /' "$out/build.log" \
-  | sort | uniq -c | sed 's/^/  /'
+# the netlist keeps the macro and clock gate models as boxes
+netlist() {
+  local folder=$1
+  local sources=()
+  local file
+  for file in "${design[@]}" tests/xprop/ICGx1_ASAP7_75t_L.sv; do
+    case "$file" in
+      *.sv|*.v) sources+=("$file") ;;
+    esac
+  done
+  cat > "$folder/netlist.ys" <<EOF
+read_slang ${sources[*]} --top limay_pce
+blackbox fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 ICGx1_ASAP7_75t_L
+hierarchy -top limay_pce
+proc
+flatten
+chformal -remove
+memory_map
+select -assert-none t:\$mem* t:\$memrd* t:\$memwr* t:\$meminit* t:\$print
+write_verilog -noattr $folder/limay_pce_netlist.v
+EOF
+  yosys -q -l "$folder/netlist.log" "$folder/netlist.ys" > /dev/null 2>&1
+}
 
-# simulate
-if ! timeout 300 vvp -n "$out/xprop.vvp" > "$out/sim.log" 2>&1; then
-  echo "xprop: simulation failed (log $out/sim.log)"
-  tail -n 20 "$out/sim.log"
-  exit 1
-fi
+run_level() {
+  local level=$1
+  local folder=$out/$level
+  local sources=()
+  local file
+  mkdir -p "$folder"
+  if [ "$level" = rtl ]; then
+    sources=("${design[@]}")
+  else
+    if ! netlist "$folder"; then
+      echo "xprop $level: yosys could not write the netlist (log $folder/netlist.log)"
+      grep -i "error" "$folder/netlist.log" | head -n 20
+      return 1
+    fi
+    sources=("$folder/limay_pce_netlist.v" "$yosys_share/simlib.v")
+    for file in "${design[@]}"; do
+      case "$file" in
+        */models/*) sources+=("$file") ;;
+      esac
+    done
+  fi
+
+  if ! iverilog -g2012 -s limay_xprop_tb -o "$folder/xprop.vvp" "${sources[@]}" "${bench[@]}" > "$folder/build.log" 2>&1; then
+    echo "xprop $level: Icarus could not build the design (log $folder/build.log)"
+    grep -i "error" "$folder/build.log" | head -n 20
+    return 1
+  fi
+
+  echo "icarus notes, $level (count, message):"
+  sed -E 's/^[^:]*:[0-9]*: //; s/ \(the process [^)]*\)//; s/ \(\$[a-z]+\) / (task) /' "$folder/build.log" \
+    | sort | uniq -c | sed 's/^/  /'
+
+  if ! timeout "${XPROP_TIMEOUT:-1500}" vvp -n "$folder/xprop.vvp" > "$folder/sim.log" 2>&1; then
+    echo "xprop $level: simulation failed or timed out (log $folder/sim.log)"
+    tail -n 20 "$folder/sim.log"
+    return 1
+  fi
+
+  judge "$level" "$folder/sim.log"
+}
 
 # judge
+judge() {
 # lines of the traffic phase carry the word TRAFFIC after XPROP and are judged as the idle ones
-awk '
+  awk -v level="$1" '
   BEGIN {
     split("crd_tready mem_arvalid mem_rready res_tvalid res_tlast scan_out[7:0] ring_out_valid scan_out[8]", controls, " ")
     split("mem_araddr mem_arlen mem_arsize mem_arburst res_tdata ring_out_data", datas, " ")
@@ -156,7 +214,24 @@ awk '
     }
     if (!traffic) { failed++; print "FAIL no traffic result" }
     if (!done) { failed++; print "FAIL the simulation did not finish" }
-    print (failed ? "xprop: FAIL" : "xprop: PASS")
+    print (failed ? "xprop " level ": FAIL" : "xprop " level ": PASS")
     exit (failed ? 1 : 0)
   }
-' "$out/sim.log"
+' "$2"
+}
+
+status=0
+for level in ${XPROP_LEVELS:-rtl netlist}; do
+  if [ "$level" != rtl ] && [ "$level" != netlist ]; then
+    echo "xprop: unknown level $level"
+    exit 1
+  fi
+  echo "=== $level"
+  run_level "$level" || status=1
+done
+if [ "$status" -eq 0 ]; then
+  echo "xprop: PASS"
+else
+  echo "xprop: FAIL"
+fi
+exit "$status"

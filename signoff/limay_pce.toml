@@ -46,8 +46,8 @@ reason = "bursts are 128-byte aligned, of 16-byte incrementing beats, 8 or 16 be
 # while the request that qualifies them is up.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.cfg_ack", "u_ring.stat_req", "u_tile_control.cfg_req", "u_tile_control.stat_ack"]
-reason = "request and acknowledge of the configuration and status exchanges"
+from = ["u_ring.cfg_ack", "u_ring.stat_req", "u_tile_control.cfg_req", "u_tile_control.stat_ack", "u_ring_reset_sync.released"]
+reason = "request and acknowledge of the configuration and status exchanges, and the ring reset, which tile control samples to drop its configuration request when both resets are asserted"
 
 [[crossing]]
 scheme = "qualified"

@@ -40,6 +40,12 @@ fi
 expect fail xprop_unreset "FAIL mem_rready: X or Z at 314 of 314 edges" scripts/xprop_reset.sh $cases/xprop_unreset_top.sv
 expect fail xprop_unreset_data "FAIL res_tdata: unknown while valid" scripts/xprop_reset.sh $cases/xprop_unreset_top.sv
 expect fail xprop_missing "xprop: missing $cases/no_such_top.sv" scripts/xprop_reset.sh $cases/no_such_top.sv
+# tile control as it was with no reset on either side of the configuration exchange: the RTL run
+# passes it, the netlist's request and acknowledge stay unknown
+unreset_exchange=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+  | sed "s|rtl/limay_tile_control.sv|$cases/xprop_tile_control_unreset.sv|")
+expect fail xprop_netlist_exchange "FAIL mem_arvalid: X or Z at" \
+  env XPROP_LEVELS=netlist XPROP_OUT=$out/xprop_netlist scripts/xprop_reset.sh $unreset_exchange rtl/models/*.sv
 
 # threshold mix
 expect fail vt_slvt_heavy "SLVT is 50.00% of cells, above 25%" scripts/vt_mix.py $cases/vt_mix_slvt_heavy.v
