@@ -189,8 +189,9 @@ Open:
 
 ## RTL defects mended on main
 
-Five defects were found in the RTL after release 1.1, each against the interface document and the
-specification. Releases 1.0 and 1.1 and the RTL frozen for 1.2 carry all five; main mends them,
+Six defects were found in the RTL after release 1.1, each against the interface document and the
+specification; the sixth came in with the mend of the fifth. Releases 1.0 and 1.1 and the RTL
+frozen for 1.2 carry the first five, run v8 carries the sixth, and main mends them all,
 and each has a test in the unit benches or the four-state check that fails on the old RTL and
 passes now (`make unit`, `make xprop`). CI (.ci/run) on a fresh clone of 2984193 with a clean
 environment passed all 11 steps in about 21 minutes; the top-level bench's 15 runs, 30 of 30 and
@@ -204,6 +205,7 @@ before.
 | a reset asserted two edges after its port fell, a pulse between two edges was never seen, and the handshake outputs followed the port, not the domain reset | both synchronizer flops are cleared by the port (DFFASRHQNx1), and the five valid and ready outputs are gated by the domain reset | reset bench (rst_n across zero, one and two edges, ring_rst_n across two), control bench: ring_reset_short, ring_reset_packets | d652b10 |
 | the map queue indexed its push lanes with a signed difference, so a four-state simulator stored lanes 4 to 7 of a wide push as unknown | an unsigned 3-bit index | `make xprop`, now with eight dense tiles after reset | 538ae46 |
 | after a core reset tile control answered an answered status request again and rewrote the image while the ring could sample it; the ring reset cleared stat_clear and cfg_ack mid-exchange | no reset restarts an exchange: each side follows the other's level | control bench: status_core_reset | 63012ec |
+| after 63012ec no reset set either side of the configuration exchange, so in a four-state simulation of a netlist cfg_req, cfg_ack and their synchronizers stayed unknown and with them mem_arvalid, mem_rready, res_tvalid and crd_tready under traffic | both resets together clear cfg_req (tile control samples the ring reset through a two-flop synchronizer), and a reset of one side alone still restarts nothing | `make xprop`, which now also simulates a yosys netlist of the RTL: on the old tile control mem_arvalid is unknown from 322.6 ns, with the mend 8 tiles and 496 rows pass | b97dce6 |
 
 The kit has no scan flop with an asynchronous clear, so the four reset synchronizer flops are the
 only flops off the scan chains (specification, Modes). The place stage's io_placement step moved
@@ -255,11 +257,12 @@ Open for the mended RTL:
   whether the sign-off times it has not been read. With the arcs enabled in OpenSTA on a floorplan
   netlist of the mended RTL: rst_n to crd_tready 287 ps against 549 ps, ring_rst_n to
   ring_out_valid 249 ps against 3,000 ps.
-- The exchange flops that follow the other side's level (cfg_req, cfg_ack, stat_copy, stat_ack,
-  stat_clear) have no reset. In four-state simulation they become known once the request they
-  follow is known low, which needs the core reset to outlast the first ring_clk edge of the ring
-  reset by about three clk cycles at power-up; `make xprop` holds its resets that long. The
-  sign-off's gate-level simulation of run v8's final netlist passed.
+- Both resets together drop a configuration request without an answer only if they overlap by at
+  least four clk cycles; with less, the ring can answer the dropped request once it leaves reset.
+  This bound and the absence of a late answer come from reading the RTL; no bench drives both
+  resets with a request in flight. The image registers of both exchanges and the status clear
+  request have no reset and stay unknown until the first exchange loads them, which the
+  four-state check shows is harmless on its traffic.
 - Status snapshot under a ring reset: the Resets table's sentence that SNAPSHOT_BUSY stays 1 until
   the ring sees the core's acknowledge low comes from reading the RTL, not from a simulation.
 - The four-state check counts result rows, not their values, and its wide pushes are counted by
@@ -378,7 +381,7 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 | `make flow-all` | every stage from synthesis to GDS, the ECO included |
 | `make signoff` | `make flow-all`, then `make signoff-checks` (outside CI) |
 | `make signoff-checks` | the own scripts on the final layout (scan flush, four-state reset, Vt mix, reserved tracks, floorplan, clock report, reserved-track coupling, views), then `signoff run signoff/limay_pce.toml` |
-| `make scan-flush`, `make xprop` | scan flush through every chain, four-state check of the RTL in Icarus from reset through eight dense tiles |
+| `make scan-flush`, `make xprop` | scan flush through every chain, four-state check in Icarus of the RTL and of a yosys netlist of it, from reset through eight dense tiles |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `make reserved-coupling` | timing of 6_final.odb with a switching M7 wire on every reserved track (specification, Sign-off), in both modes at the flow's slow and fast corners beside the block's own figures. Track couplings count twice in late analysis and not at all in early analysis. It fails on a negative slack. Parasitics, logs and the coupled nets are written to build/reserved_coupling. |
 | `bash tests/cases/scripts/coupling_gcd.sh` | the same run on ORFS's asap7 gcd, routed with the reserved-track blockages (about 3 min, outside CI). It passes at a relaxed clock and fails at one where only the track coupling makes the slack negative. |
