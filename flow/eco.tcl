@@ -63,18 +63,49 @@ set block [ord::get_db_block]
 remove_fillers
 
 # each cell's master and place, and each signal net's pins, before the repair
-set state {}
+set ::state {}
 foreach inst [$block getInsts] {
-  dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set ::state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
-set pins {}
+set ::pins {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins [$net getName] [net_pins $net]
+    dict set ::pins [$net getName] [net_pins $net]
   }
+}
+
+# nets of every cell that is new, resized or moved, and nets whose pins changed. A threshold swap
+# keeps the cell's footprint and pins, so its nets keep their wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
+proc edited_nets {} {
+  set block [ord::get_db_block]
+  set edited {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::state $name]} {
+      lassign [dict get $::state $name] master x y
+      if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && [list $x $y] eq [$inst getLocation]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set edited [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && (![dict exists $::pins [$net getName]] || [dict get $::pins [$net getName]] ne [net_pins $net])} {
+      dict set edited [$net getName] $net
+    }
+  }
+  return $edited
 }
 
 global_route -start_incremental
@@ -90,18 +121,47 @@ if {[info exists ::env(LIMAY_ECO_PRE_REPAIR_TCL)] && $::env(LIMAY_ECO_PRE_REPAIR
 # clock no register are routed on M5 and up, as in the tree's stage.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# A timing query between the estimate and the extracted read, so that the repairs start from the
+# extracted parasitics. Without it some nets kept their placement estimates: run v8's ECO read
+# fast hold +12.0 ps after its repair where its own extraction read +1.2 ps on an SRAM data pin.
+sta::worst_slack_scene fast min
 read_extracted
 eco_clock::estimate
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
+# Each repair is read again with the extracted parasitics and estimates for the edited nets only,
+# and hold is repaired again while that reading is under the bound. The tracks' couplings make
+# this reading about 3 ps harder than the block alone (run v8, u_in_bank.u_macro/wd_in[242]), so
+# the bound of 8 ps keeps the specification's 6 ps with the tracks switching and some to spare.
+set hold_bound [expr {[info exists ::env(LIMAY_ECO_HOLD_BOUND)] ? $::env(LIMAY_ECO_HOLD_BOUND) : 8}]
+for {set pass 1} {1} {incr pass} {
+  read_extracted
+  eco_clock::estimate
+  set edited [edited_nets]
+  foreach net [dict values $edited] {
+    est::estimate_parasitic_net [get_nets [eco_clock::sta_name $net]]
+  }
+  set reading [eco_slack]
+  utl::info FLW 915 "reading $pass after the repair, [dict size $edited] edited nets estimated: $reading"
+  set hold [tcl::mathfunc::min [dict get $reading slow min] [dict get $reading fast min]]
+  if {$hold >= $hold_bound} {
+    break
+  }
+  if {$pass == 4} {
+    utl::warn FLW 916 "hold reads $hold ps after $pass repairs, under the ECO's bound of $hold_bound ps"
+    break
+  }
+  repair_timing -hold -hold_margin $hold_margin
+}
+
 # only new and resized cells move in legalization
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $state $name] || [lindex [dict get $state $name] 0] ne [[$inst getMaster] getName]
+  if {![dict exists $::state $name] || [lindex [dict get $::state $name] 0] ne [[$inst getMaster] getName]
       || $inst in $eco_clock::moved} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -118,33 +178,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of every cell that is new, resized or moved, and nets whose pins changed, lose their
-# wires and are routed again. A threshold swap keeps the cell's footprint and pins, so its nets
-# keep their wires.
-proc footprint {master} {
-  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
-}
-set rerouted {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $state $name]} {
-    lassign [dict get $state $name] master x y
-    if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && [list $x $y] eq [$inst getLocation]} {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [net_pins $net])} {
-    dict set rerouted [$net getName] $net
-  }
-}
+# the edited nets lose their wires and are routed again
+set rerouted [edited_nets]
 dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
