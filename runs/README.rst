@@ -317,6 +317,24 @@ at both corners once a clock tree exists.
      - 0
      - clean
      - 71,353 cells
+   * - v10
+     - b97dce6
+     - make signoff from a fresh clone with the configuration exchange's reset, stopped in detailed routing to free the cores for run e3
+     - -14.2 (global route)
+     - -157.2
+     - +10.0 FF (global route)
+     - 0
+     - 
+     - 70,174 cells
+   * - e3
+     - c04a89b
+     - the mended timing ECO on run v8's routed database, edit written, not routed
+     - +7.25 (ECO reading)
+     - 
+     - +9.07 FF with the tracks' couplings (ECO reading)
+     - 
+     - 
+     - 1,554 cells added or resized
 
 Release 1.0
 -----------
@@ -373,4 +391,5 @@ Records
 - Release run of 1.2 from a clean clone (run v7), not a release., with trial t1c routed and
   signed off, the global-route reading of the clock and the leaf trim, and the abstract's pins.
 - Layout of the mended RTL (run v8), with run v9's start in a second clone.
+- The timing ECO's hold reading on run v8's databases, and run v10's start (runs e3 and v10).
 - RTL freeze.

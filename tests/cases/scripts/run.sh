@@ -40,10 +40,22 @@ fi
 expect fail xprop_unreset "FAIL mem_rready: X or Z at 314 of 314 edges" scripts/xprop_reset.sh $cases/xprop_unreset_top.sv
 expect fail xprop_unreset_data "FAIL res_tdata: unknown while valid" scripts/xprop_reset.sh $cases/xprop_unreset_top.sv
 expect fail xprop_missing "xprop: missing $cases/no_such_top.sv" scripts/xprop_reset.sh $cases/no_such_top.sv
-# tile control as it was with no reset on either side of the configuration exchange: the RTL run
-# passes it, the netlist's request and acknowledge stay unknown
+# tile control with the clear of its configuration request taken out, so that no reset sets either
+# side of the exchange: the netlist's request and acknowledge stay unknown
+python3 - "$out/xprop_tile_control_unreset.sv" <<'EOF'
+import sys
+source = open("rtl/limay_tile_control.sv").read()
+clear = """    if (reset && ring_reset_seen) begin
+      cfg_req <= 1'b0;
+      fetch_live <= 1'b0;
+    end else if (cfg_req) begin
+"""
+if source.count(clear) != 1:
+    sys.exit("the configuration request's clear is not in rtl/limay_tile_control.sv")
+open(sys.argv[1], "w").write(source.replace(clear, "    if (cfg_req) begin\n"))
+EOF
 unreset_exchange=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
-  | sed "s|rtl/limay_tile_control.sv|$cases/xprop_tile_control_unreset.sv|")
+  | sed "s|rtl/limay_tile_control.sv|$out/xprop_tile_control_unreset.sv|")
 expect fail xprop_netlist_exchange "FAIL mem_arvalid: X or Z at" \
   env XPROP_LEVELS=netlist XPROP_OUT=$out/xprop_netlist scripts/xprop_reset.sh $unreset_exchange rtl/models/*.sv
 

@@ -236,16 +236,20 @@ not signed off, and no release carries the mends: release 1.1 (48f23e4) stays th
 runs/route_v8.png is its final layout.
 
 Open for the mended RTL:
-- One `make signoff` at one commit of the mended RTL: run v8 is stages of 2984193 with the ECO and
-  sign-off of later commits. A run from a fresh clone at or after 1ff2019 (about 4 h) has not been
-  made, so the mended tree stage has run only to its own end (on run v9's scan database, not
-  routed). In it the three east SRAM clock buffers hang on clknet_4_14_0_clk_regs 26.5 to
-  101.7 um from its leaf buffer, without the feed buffer that run v8's edit adds, so that net's
-  slew and leaves may be slower than run v8's (117.9 ps estimated on run v8's database without
-  the feed buffer).
+- One `make signoff` at one commit of the mended RTL, b97dce6 or later (the configuration
+  exchange's reset), with the mended ECO of c04a89b: about 4 h, not yet made. Run v8 is stages of
+  2984193 with the ECO and sign-off of later commits, and main's RTL has changed since (b97dce6).
+  Run v10 (runs/, run v10), a fresh-clone run at b97dce6, was stopped in detailed routing: its tree
+  hangs sram_clock_buffer_4 on clknet_4_2_0_clk_regs 98.3 um from its leaf, without the feed
+  buffer of run v8's edit, and reads setup -14.2 ps and hold +10.0 ps at global route.
 - Hold at FF: +4.19 ps in run v8's sign-off and +0.79 ps in its coupling run (on
-  u_in_bank.u_macro/wd_in[242]) against +6 ps, although the ECO read +12.0 ps; not yet traced.
-  Setup with the reserved tracks filled: -2.03 ps. Skew 60.4 ps and RVT leaf drivers as in run v7.
+  u_in_bank.u_macro/wd_in[242]) against +6 ps. Traced (runs/, run e3): the ECO repaired hold on
+  parasitics that still held placement estimates on some nets and read +12.0 ps where its own
+  extraction read +1.2 ps. From c04a89b it queries timing before reading the extracted parasitics
+  and repairs hold again until its extracted reading is 8 ps or more. On run v8's database it
+  reads +9.07 ps at FF with the tracks' couplings and +7.25 ps of setup at SS; that edit has not
+  been routed or signed off. Setup with the reserved tracks filled (-2.03 ps in run v8), skew
+  60.4 ps and RVT leaf drivers stand in signoff/pending.
 - ECO routing meets DRT-1231 on the same pin in every ECO of run v8 and then routes in a second
   session: about 27 min of the router's first session are lost each time.
 - A LIST_ERROR of a fault in the middle of a list can be late by the wait of the good beat ahead
