@@ -251,6 +251,14 @@ asserted and abandons its tiles in flight, so a partner that is not reset with i
 cut short or a packet that never ends. ring_rst_n resets the ring alone, and the core finishes its
 tile with the settings it fetched.
 
+At power-up the top asserts rst_n and ring_rst_n together for at least four clk cycles. Both resets
+together drop a configuration request without an answer, and every handshake flop of the two
+exchanges is then known, also in a four-state simulation of the block's netlist. Main's RTL does
+this from b97dce6. In run v8's netlist no reset sets either side of the configuration exchange, so
+in a four-state simulation of it the request and its acknowledge stay unknown, and the block's
+control outputs with them under traffic, although silicon settles from any start. Releases 1.0
+and 1.1 reset the core side of the exchange, which the ring side follows.
+
 Register ring
 =============
 
