@@ -107,11 +107,14 @@ module limay_ring
   end
 
   // configuration image
-  // cfg_ack is not reset, so a fetch answered before a ring reset keeps its image, and it rises
-  // only outside the reset. The load ignores the reset, which asserts between edges, so the last
-  // load is always made on the edge that raises cfg_ack.
+  // cfg_ack is not reset, so a fetch answered before a ring reset keeps its image. It rises only
+  // on a request that the synchronizer sampled after the reset had ended, the third edge after
+  // it at the earliest: a request sampled during the reset may since have been dropped by both
+  // resets, and an answer to it would be taken for the next request. The load ignores the reset,
+  // which asserts between edges, so the last load is always made on the edge that raises cfg_ack.
   logic cfg_req_seen;
   logic cfg_load;
+  logic [1:0] reset_tail;
 
   limay_sync u_cfg_req_sync (
     .clk (ring_clk),
@@ -122,9 +125,13 @@ module limay_ring
   assign cfg_load = cfg_req_seen && !cfg_ack;
 
   always_ff @(posedge ring_clk) begin
+    reset_tail <= {reset_tail[0], reset};
+  end
+
+  always_ff @(posedge ring_clk) begin
     if (!cfg_req_seen) begin
       cfg_ack <= 1'b0;
-    end else if (!reset) begin
+    end else if (!reset && reset_tail == 2'b00) begin
       cfg_ack <= 1'b1;
     end
   end

@@ -208,10 +208,11 @@ module limay_tile_control
 
   // A core reset alone keeps a raised request up, because the ring may answer a dropped request
   // late and that answer would be taken for the next tile's request. Both resets together, as at
-  // power-up, drop it: the ring then raises no acknowledge, and with the two resets overlapping
-  // by four clk cycles the request is low before the ring's synchronizer samples it on the first
-  // ring_clk edge after ring_rst_n rises, so no late answer follows. This is the one flop of the
-  // exchange that a reset sets; the acknowledge and both synchronizers follow it.
+  // power-up, drop it. The ring reset is seen here through a two-flop synchronizer, so the clear
+  // can come up to three clk cycles after the ring reset has ended; that is before the next
+  // ring_clk edge, and the ring answers only a request that it sampled after its reset had ended,
+  // so a dropped request is never answered. This is the one flop of the exchange that a reset
+  // sets; the acknowledge and both synchronizers follow it.
   logic ring_reset_seen;
 
   limay_sync u_ring_reset_sync (
