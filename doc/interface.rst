@@ -608,8 +608,8 @@ that raises the acknowledge, the third or fourth edge after the request rises, a
 the image within four clk cycles of that edge. Fetches are made one at a time, the older tile's
 first, and the exchange of an abandoned tile still finishes. A register write is in a tile's
 image when the ring takes it on an edge before the copy, which is made at most 19 ring_clk cycles
-after the first beat of the tile's output list is accepted, or later by as long as a ring reset
-holds an acknowledge back.
+after the first beat of the tile's output list is accepted. A ring reset holds the acknowledge
+back until the third ring_clk edge after the reset has ended at the earliest.
 
 Status snapshot
 ---------------
@@ -695,8 +695,11 @@ reset ends is either accepted or waits with ready low, and is never lost or take
      - the neighbouring ring stages are not reset
 
 Both resets together, as at power-up, act as each reset alone, except that a configuration request
-is dropped and not answered, and the next tile fetches afresh. The two resets must overlap by at
-least four clk cycles for this, and every handshake flop of both exchanges is then known.
+is dropped and not answered, and the next tile fetches afresh. For this, rst_n and ring_rst_n must
+be low together for at least four clk cycles, and every handshake flop of both exchanges is then
+known. A shorter overlap either drops the request or leaves it up until the ring answers it, as
+rst_n alone does, and in both cases the next tile fetches afresh. The exchange's flops can then
+stay unknown in a four-state simulation.
 
 During a core reset crd_tready, mem_arvalid, mem_rready and res_tvalid are low. A list cut by the
 reset is lost, a burst cut by the reset is not completed, and a result packet cut by the reset is

@@ -558,16 +558,21 @@ with the reset values, depending on whether the ring had acknowledged the fetch 
 and never with a mixture.
 
 A reset of one side never restarts an exchange, because each side only follows the other's level.
-An acknowledge stays high through a reset of its own side until the request falls, and a new one
-waits for the end of that reset. A ring reset drops a status request, and a core reset leaves a
-configuration request up until it is answered and drops that image. Both resets together, as at
-power-up, also drop the configuration request. Tile control samples the ring reset through a
-two-flop synchronizer, and clears cfg_req while its own reset and the ring reset are both asserted.
-With the two resets overlapping by at least four clk cycles, the request is low before the ring's
-synchronizer samples it on the first ring_clk edge after ring_rst_n rises, so the ring raises no
-late acknowledge. The request, the acknowledge and the four synchronizer flops of the exchange are
-then known, and so is the status exchange, whose request the ring reset clears. The interface document lists
-the outcome of each reset against the traffic at each port.
+An acknowledge stays high through a reset of its own side until the request falls. A new status
+acknowledge waits for the end of the core reset, and a new configuration acknowledge waits until
+the ring has sampled the request after its own reset has ended, which is the third ring_clk edge
+after that reset at the earliest. A ring reset drops a status request, and a core reset alone
+leaves a configuration request up until it is answered and drops that image.
+
+Both resets together, as at power-up, also drop the configuration request. Tile control samples
+the ring reset through a two-flop synchronizer and clears cfg_req while its own reset and the ring
+reset are both asserted. The clear can come up to three clk cycles after the ring reset has ended,
+which is before the next ring_clk edge, so the ring never answers a request dropped this way. With
+rst_n and ring_rst_n low together for at least four clk cycles, the request, the acknowledge, the
+four synchronizer flops and the two reset tail flops of the exchange are known, and so is the
+status exchange, whose request the ring reset clears. A shorter overlap either drops the request
+or leaves it up until it is answered, as a core reset alone does, and the next tile fetches afresh
+in both cases. The interface document lists the outcome of each reset against the traffic at each port.
 
 Modes
 -----

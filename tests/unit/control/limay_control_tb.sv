@@ -1154,6 +1154,82 @@ module limay_control_tb;
     status_reset_case(5.3, 2.0, "reset after the second ring edge");
     status_reset_case(0.3, 8.0, "8 ns reset");
   endtask
+
+  // ring edges up to the last tile start
+  int ring_edges = 0;
+  int edges_at_start = 0;
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+  end
+
+  always @(posedge clk) begin
+    if (events.out_list_start) begin
+      edges_at_start = ring_edges;
+    end
+  end
+
+  // Tile A's fetch waits through a ring reset and is dropped by a short core reset near its end.
+  // The reset times count from the ring edge two before the one that ends the ring reset.
+  task automatic reset_overlap_case(input logic short_ring_reset, input real core_fall, input real core_low,
+                                    input logic [31:0] bias, input string what);
+    logic [47:0] result;
+
+    wait_fetch_idle({"fetch idle before tile A, ", what});
+    core_reset_pulse(2);
+
+    // tile A waits for the ring
+    if (!short_ring_reset) begin
+      #0.29;
+      ring_rst_n = 1'b0;
+      ring_cycles(3);
+    end
+    @(posedge ring_clk);
+    start_tile();
+    ring_cycles(2);
+
+    // both resets
+    fork
+      begin
+        if (short_ring_reset) begin
+          #3.5;
+          ring_rst_n = 1'b0;
+          #1.2;
+        end else begin
+          #0.77;
+        end
+        ring_rst_n = 1'b1;
+      end
+      begin
+        #(core_fall);
+        check(cfg_req === 1'b1 && cfg_ack === 1'b0, {"tile A's fetch unanswered when rst_n falls, ", what});
+        rst_n = 1'b0;
+        #(core_low);
+        rst_n = 1'b1;
+      end
+    join
+    wait (!core_reset && !ring_reset);
+
+    // tile B, with a BIAS0 write on the first ring edge after its first beat
+    check(out_list_allow === 1'b1 && out_list_parity === 1'b0, {"tile B takes parity 0, ", what});
+    start_tile();
+    ring_packet({OP_WRITE, 4'd0, 2'd0, ADDR_BIAS0, bias}, 1'b1, result);
+    check(result === {OP_RESPONSE, 4'd0, 2'd0, ADDR_BIAS0, bias}, "write answered with the written value");
+    check(ring_edges == edges_at_start + 1, {"BIAS0 written on the first ring edge after tile B's first beat, ", what});
+    wait_fetch_idle({"fetch of tile B idle, ", what});
+    check(cfg_bias[0][0] === bias, {"BIAS0 of tile B holds the write after its first beat, ", what});
+    if (cfg_bias[0][0] !== bias) begin
+      $display("  BIAS0 of tile B is %08h, expected %08h", cfg_bias[0][0], bias);
+    end
+  endtask
+
+  task automatic test_reset_overlap_fetch();
+    settings_check_on = 1'b1;
+    reset_overlap_case(1'b0, 10.8, 0.24, 32'hEB9D_30A5, "rst_n falls 0.8 ns after the ring reset ends");
+    reset_overlap_case(1'b0, 8.0, 0.5, 32'h3C61_F0D2, "rst_n falls between the two ring edges of the release");
+    reset_overlap_case(1'b1, 3.6, 2.0, 32'h95A7_E14B, "both resets low together for 1.1 ns");
+  endtask
+
   // tests
   string test_name = "all";
 
@@ -1182,8 +1258,12 @@ module limay_control_tb;
     if (selected("status_core_reset")) begin
       test_status_core_reset();
     end
+    if (selected("reset_overlap_fetch")) begin
+      test_reset_overlap_fetch();
+    end
     check(test_name == "all" || test_name == "sequence" || test_name == "ring_reset_short" ||
-          test_name == "ring_reset_packets" || test_name == "status_core_reset", {"known test ", test_name});
+          test_name == "ring_reset_packets" || test_name == "status_core_reset" || test_name == "reset_overlap_fetch",
+          {"known test ", test_name});
 
     check(valid_mismatches == 0, "ring output valid always follows the input by one cycle");
     check(settings_faults == 0, "no settings fault over the whole run");

@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: run.sh [+no_scan] [+test=name], with RTL_DIR (default rtl) and OUT (default build/unit_control) to build another copy;
 # +no_scan leaves out the scan shift check, which needs the release 1.2 gates.
-# +test runs one of sequence, ring_reset_short, ring_reset_packets and status_core_reset instead of all of them.
+# +test runs one of sequence, ring_reset_short, ring_reset_packets, status_core_reset and reset_overlap_fetch
+# instead of all of them.
 # ICG_MODEL names a simulation model of ICGx1_ASAP7_75t_L; without it rtl/models is tried, then the compute bench's.
 set -e
 cd "$(dirname "$0")/../../.."

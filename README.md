@@ -189,9 +189,9 @@ Open:
 
 ## RTL defects mended on main
 
-Six defects were found in the RTL after release 1.1, each against the interface document and the
-specification; the sixth came in with the mend of the fifth. Releases 1.0 and 1.1 and the RTL
-frozen for 1.2 carry the first five, run v8 carries the sixth, and main mends them all,
+Seven defects were found in the RTL after release 1.1, each against the interface document and the
+specification; the sixth came in with the mend of the fifth, and the seventh with the mend of the sixth. Releases 1.0 and 1.1 and the RTL
+frozen for 1.2 carry the first five, run v8 carries the sixth, b97dce6 and c04a89b to 670d598 carry the seventh, and main mends them all,
 and each has a test in the unit benches or the four-state check that fails on the old RTL and
 passes now (`make unit`, `make xprop`). CI (.ci/run) on a fresh clone of 2984193 with a clean
 environment passed all 11 steps in about 21 minutes; the top-level bench's 15 runs, 30 of 30 and
@@ -206,6 +206,7 @@ before.
 | the map queue indexed its push lanes with a signed difference, so a four-state simulator stored lanes 4 to 7 of a wide push as unknown | an unsigned 3-bit index | `make xprop`, now with eight dense tiles after reset | 538ae46 |
 | after a core reset tile control answered an answered status request again and rewrote the image while the ring could sample it; the ring reset cleared stat_clear and cfg_ack mid-exchange | no reset restarts an exchange: each side follows the other's level | control bench: status_core_reset | 63012ec |
 | after 63012ec no reset set either side of the configuration exchange, so in a four-state simulation of a netlist cfg_req, cfg_ack and their synchronizers stayed unknown and with them mem_arvalid, mem_rready, res_tvalid and crd_tready under traffic | both resets together clear cfg_req (tile control samples the ring reset through a two-flop synchronizer), and a reset of one side alone still restarts nothing | `make xprop`, which now also simulates a yosys netlist of the RTL: on the old tile control mem_arvalid is unknown from 322.6 ns, with the mend 8 tiles and 496 rows pass | b97dce6 |
+| the clear of b97dce6 also dropped a request under a core reset alone that began up to about two clk cycles after a ring reset ended, while tile control still saw the ring reset through its synchronizer; the ring had sampled the request on the edges that ended its reset and answered it on the next, and tile control took that answer, copied before a later write, for the next tile | the ring answers only a request that its synchronizer sampled after its reset had ended (two reset tail flops), so a dropped request is never answered; the clear under both resets stays | control bench: reset_overlap_fetch (rst_n falling 0.8 ns after the ring reset ends, between the two ring edges of its release, and both resets low together for 1.1 ns): all three fail on the ring before the mend (BIAS0 of tile B 0), 901 checks pass with it | fae0e69 |
 
 The kit has no scan flop with an asynchronous clear, so the four reset synchronizer flops are the
 only flops off the scan chains (specification, Modes). The place stage's io_placement step moved
@@ -261,12 +262,15 @@ Open for the mended RTL:
   whether the sign-off times it has not been read. With the arcs enabled in OpenSTA on a floorplan
   netlist of the mended RTL: rst_n to crd_tready 287 ps against 549 ps, ring_rst_n to
   ring_out_valid 249 ps against 3,000 ps.
-- Both resets together drop a configuration request without an answer only if they overlap by at
-  least four clk cycles; with less, the ring can answer the dropped request once it leaves reset.
-  This bound and the absence of a late answer come from reading the RTL; no bench drives both
-  resets with a request in flight. The image registers of both exchanges and the status clear
-  request have no reset and stay unknown until the first exchange loads them, which the
-  four-state check shows is harmless on its traffic.
+- Both resets together drop a configuration request without an answer, and a shorter overlap
+  either drops it or leaves it up until it is answered, as a core reset alone does (control bench:
+  reset_overlap_fetch, three timings). That every flop of both exchanges is known needs rst_n and
+  ring_rst_n low together for at least four clk cycles, a bound that comes from reading the RTL.
+  That tile control's clear ends before the ring's next ring_clk edge rests on the clock
+  frequencies (three clk cycles against one ring_clk period of 5.0 ns), also from reading. The
+  bench's reset times assume its 5 ns ring_clk period. The image registers of both exchanges and
+  the status clear request have no reset and stay unknown until the first exchange loads them,
+  which the four-state check shows is harmless on its traffic.
 - Status snapshot under a ring reset: the Resets table's sentence that SNAPSHOT_BUSY stays 1 until
   the ring sees the core's acknowledge low comes from reading the RTL, not from a simulation.
 - The four-state check counts result rows, not their values, and its wide pushes are counted by
