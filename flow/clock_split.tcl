@@ -8,6 +8,7 @@
 
 namespace eval clock_split {
   variable limit_ps [expr {[info exists ::env(LIMAY_CLOCK_SLEW_PS)] ? $::env(LIMAY_CLOCK_SLEW_PS) : 45}]
+  variable trunk_limit_ps [expr {[info exists ::env(LIMAY_CLOCK_TRUNK_SLEW_PS)] ? $::env(LIMAY_CLOCK_TRUNK_SLEW_PS) : 90}]
   variable count 0
 }
 
@@ -63,6 +64,34 @@ proc clock_split::leaves {} {
   return $found
 }
 
+# nets above the ungated leaves: reached from the port through buffers only, with at least four
+# loads and no register among them
+proc clock_split::trunks {port} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set sinks [sinks $net]
+    set registers 0
+    foreach iterm $sinks {
+      if {[clock_tree::is_register $iterm]} {
+        set registers 1
+      } elseif {[clock_tree::is_buffer $iterm]} {
+        set next [clock_tree::output [$iterm getInst]]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {!$registers && [llength $sinks] >= 4 && $driver ne "NULL" && [clock_tree::is_buffer $driver]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 proc clock_split::centre {iterms} {
   set x 0
   set y 0
@@ -74,7 +103,7 @@ proc clock_split::centre {iterms} {
   return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
 }
 
-proc clock_split::split {net} {
+proc clock_split::split {net {beside 0}} {
   variable count
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
@@ -90,6 +119,9 @@ proc clock_split::split {net} {
   set kept [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
   set moved [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
 
+  while {[$block findInst clock_split_buffer_$count] ne "NULL" || [$block findNet clock_split_net_$count] ne "NULL"} {
+    incr count
+  }
   set clone [odb::dbInst_create $block [$driver getMaster] clock_split_buffer_$count]
   set clone_net [odb::dbNet_create $block clock_split_net_$count]
   incr count
@@ -101,10 +133,14 @@ proc clock_split::split {net} {
     $iterm connect $clone_net
   }
 
-  # each buffer at the centre of its registers
-  lassign [centre $kept] x y
-  $driver setLocation $x $y
-  lassign [centre $moved] x y
+  # each buffer at the centre of its loads, or the copy beside the driver
+  if {$beside} {
+    lassign [$driver getLocation] x y
+  } else {
+    lassign [centre $kept] x y
+    $driver setLocation $x $y
+    lassign [centre $moved] x y
+  }
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
   return $clone_net
@@ -141,4 +177,31 @@ proc clock_split::run {} {
   if {$worst > $limit_ps} {
     utl::warn FLW 986 [format "a clock leaf stays at %.1f ps, over the %.0f ps aimed at" $worst $limit_ps]
   }
+}
+
+# The leaf buffers are moved to their registers after the tree is built, which can spread the
+# loads of the net above them, and below the clock gates the branches are balanced afterwards, but
+# above the ungated leaves nothing corrects it. In run v11 one such net of 16 leaf buffers over
+# 52 x 57 um read 120 ps of slew at SS in the placement estimate and 210 ps at global route, and
+# its 150 registers arrived up to 50 ps after the mean. A net over twice the leaves' limit is split
+# once, its copy of the driver placed beside the driver, so that the net above keeps its length and
+# both halves stay at the same depth. Split like a leaf, with both drivers moved to their loads,
+# the net above went from 32 to 77 ps (tried on run v11's tree).
+proc clock_split::run_trunks {port} {
+  variable trunk_limit_ps
+  set over {}
+  foreach net [trunks $port] {
+    if {[worst_slew $net] > $trunk_limit_ps} {
+      lappend over $net
+    }
+  }
+  foreach net $over {
+    split $net 1
+  }
+  if {[llength $over]} {
+    estimate_parasitics -placement
+  }
+  set worst [tcl::mathfunc::max 0 {*}[lmap net [trunks $port] {worst_slew $net}]]
+  utl::info FLW 917 [format "%d nets above the ungated %s leaves over %.0f ps of slew split in two, worst now %.1f ps" \
+    [llength $over] $port $trunk_limit_ps $worst]
 }

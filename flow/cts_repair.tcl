@@ -64,13 +64,16 @@ source $::env(LIMAY_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# slow nets above the leaves split before the branches are balanced
+source $::env(LIMAY_FLOW)/clock_split.tcl
+clock_split::run_trunks clk
+
 # gated branches balanced against the ungated registers, after the buffers that feed only late
 # clock gates skip a stage
 utl::info FLW 998 "[clock_tree::raise_gate_buffers clk 12 4] buffers in front of late clock gates moved up"
 clock_tree::balance clk BUFx2_ASAP7_75t_L 12 1 8
 
 # long clock leaves split, then chains in falling order of clock arrival, before hold repair
-source $::env(LIMAY_FLOW)/clock_split.tcl
 clock_split::run
 source $::env(LIMAY_FLOW)/scan_restitch.tcl
 scan_restitch::run 9
