@@ -210,10 +210,10 @@ tests). A top that holds release 1.1 meets these:
 
 The mends keep every port, the register map and the cycle counts. The interface document
 describes the mended behaviour, including when a register write is in a tile's settings
-(Configuration fetch). No release carries the mends yet. Their layout, run v8 (README, RTL
-defects mended on main), is routed and its sign-off fails only on the recorded figures, but it misses hold at FF (+4.19 ps against +6 ps) and the reserved-track coupling run, so it is not a release. With the mends the netlist, SPEF, GDS, Liberty views and SDC
-change, the four reset synchronizer flops are off the scan chains, and the LEF abstract stays
-release 1.0's (run v8's final abstract has its MD5).
+(Configuration fetch). No release carries the mends yet. Their layout is run v12 (README, RTL
+defects mended on main), one ``make signoff`` at dfee36d, which holds at FF (+10.9 ps alone, +8.71 ps with the reserved tracks filled) but fails the sign-off's port skew (55.8 ps against 45.45 ps at SS) and is not a release. With the mends the
+netlist, SPEF, GDS, Liberty views and SDC change, the four reset synchronizer flops are off the
+scan chains, and the LEF abstract stays release 1.0's (run v12's final abstract has its MD5).
 
 Clocks and resets
 =================
@@ -251,13 +251,12 @@ asserted and abandons its tiles in flight, so a partner that is not reset with i
 cut short or a packet that never ends. ring_rst_n resets the ring alone, and the core finishes its
 tile with the settings it fetched.
 
-At power-up the top asserts rst_n and ring_rst_n together for at least four clk cycles. Both resets
-together drop a configuration request without an answer, and every handshake flop of the two
-exchanges is then known, also in a four-state simulation of the block's netlist. Main's RTL does
-this from b97dce6. In run v8's netlist no reset sets either side of the configuration exchange, so
-in a four-state simulation of it the request and its acknowledge stay unknown, and the block's
-control outputs with them under traffic, although silicon settles from any start. Releases 1.0
-and 1.1 reset the core side of the exchange, which the ring side follows.
+At power-up the top holds rst_n and ring_rst_n low together for at least four clk cycles. A
+configuration request is then dropped without an answer, and every handshake flop of the two
+exchanges is known, also in a four-state simulation of a netlist. Main's RTL does this from
+fae0e69, and the four-state check simulates its yosys netlist; the final netlist of run v12 has not
+been simulated in four states. Releases 1.0 and 1.1 reset the core side of the exchange, which the
+ring side follows.
 
 Register ring
 =============

@@ -335,6 +335,24 @@ at both corners once a clock tree exists.
      - 
      - 
      - 1,554 cells added or resized
+   * - v11
+     - fae0e69
+     - make signoff from a fresh clone with the ring's acknowledge held for a request sampled after its reset, stopped in detailed routing: one net above the ungated leaves at 210 ps of slew made its registers up to 50 ps late (tree stage mended at dfee36d)
+     - -83.9 (global route)
+     - -2,783.5
+     - +5.7 FF (global route)
+     - 0
+     - 
+     - 70,534 cells
+   * - v12
+     - dfee36d
+     - make signoff from a fresh clone, one commit, 4 h 20 min: SIGNOFF FAIL on clocks (port skew 55.8 ps against 45.45 ps) and record (27 passed); own floorplan, clock report (skew 76.2 ps) and coupling (setup -12.98 ps, hold +8.71 ps FF) fail; not a release
+     - +19.3 (sign-off)
+     - 
+     - +10.9 FF (sign-off)
+     - 0
+     - clean
+     - 71,236 cells
 
 Release 1.0
 -----------
@@ -392,4 +410,5 @@ Records
   signed off, the global-route reading of the clock and the leaf trim, and the abstract's pins.
 - Layout of the mended RTL (run v8), with run v9's start in a second clone.
 - The timing ECO's hold reading on run v8's databases, and run v10's start (runs e3 and v10).
+- Layout of the mended RTL in one run (runs v11 and v12).
 - RTL freeze.

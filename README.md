@@ -193,10 +193,9 @@ Seven defects were found in the RTL after release 1.1, each against the interfac
 specification; the sixth came in with the mend of the fifth, and the seventh with the mend of the sixth. Releases 1.0 and 1.1 and the RTL
 frozen for 1.2 carry the first five, run v8 carries the sixth, b97dce6 and c04a89b to 670d598 carry the seventh, and main mends them all,
 and each has a test in the unit benches or the four-state check that fails on the old RTL and
-passes now (`make unit`, `make xprop`). CI (.ci/run) on a fresh clone of 2984193 with a clean
-environment passed all 11 steps in about 21 minutes; the top-level bench's 15 runs, 30 of 30 and
-20 of 20 mutants, and 99.60% of lines and 99.35% of branches covered, with map_cycles 2,362 as
-before.
+passes now (`make unit`, `make xprop`). CI (.ci/run) on a fresh clone of dfee36d with a clean
+environment passed all 11 steps (59 min at nice 19 beside run v12's detailed routing; about 20 min
+alone).
 
 | defect | mend | test | commit |
 |---|---|---|---|
@@ -212,47 +211,43 @@ The kit has no scan flop with an asynchronous clear, so the four reset synchroni
 only flops off the scan chains (specification, Modes). The place stage's io_placement step moved
 the frozen pins in run v7; from fc4d9c9 they are put back after it.
 
-Run v8 (runs/, run v8) lays out the mended RTL: `make signoff` at 2984193 from a fresh clone with
-an empty build folder and a clean environment up to detailed routing, then the timing ECO, the
-final stage and the sign-off again in the same clone after each of three faults of the flow's own
-scripts, each mended on main: the ECO routing's pin lookup (54106bd), its retry after DRT-1231 in
-the same session (4959ea0: a new session now), and the tree stage's search for the SRAM clock
-buffers' feed, which walked through the new reset synchronizer flops into the data logic and fed
-three SRAMs from a data net (e55d19c, 59fb7fb). The sign-off found the last: its first run on this
-layout (4959ea0) failed gate-level simulation, equivalence, the RTL check, constraints, power and
-IR drop on those three macros. Run v8's routed database is mended by a connectivity edit inside
-its timing ECO (flow/eco_sram_clock.tcl, run at a95c1cf on that database with
-`make eco LIMAY_ECO_PRE_REPAIR_TCL=$PWD/flow/eco_sram_clock.tcl`), whose feed net was then renamed
-apart from its buffer (flow/eco_sram_clock_rename.tcl at 1ff2019, before `make final`: the
-netlist had declared one name twice). A new run at or after 59fb7fb builds the tree right and
-needs neither script, and CI runs neither. The sign-off
-of run v8 at 1ff2019 gives SIGNOFF FAIL with 28 checks passed and only record failed, since
-runs/signoff.csv holds release 1.1's figures and is renewed only by a release run: setup +12.2 ps,
-hold +4.19 ps (the specification's +6 ps at FF is missed), 80.84 mW, 71,353 cells, 562.65 mm, LVS,
-DRC, gate-level simulation, equivalence and IR drop passing, and the LEF abstract equal to
-release 1.0's. Own scripts: 5 pass; floorplan fails (438 RVT leaf drivers from the trim), the clock
-report fails (mean insertion 346.8 ps, skew 60.4 ps against 60 ps), and the reserved-track
-coupling run fails (func setup -2.03 ps at SS, fast hold +0.79 ps). So main's RTL is laid out but
-not signed off, and no release carries the mends: release 1.1 (48f23e4) stays the released block.
-runs/route_v8.png is its final layout.
+Run v12 (runs/, runs v11 and v12) lays out the mended RTL in one `make signoff` at dfee36d from a
+fresh clone with an empty build folder and a clean environment, started 18:54 with the sign-off's verdict at 23:14 (4 h 20 min).
+main's later commits change records and documents only. The tree stage splits a slow net above the
+ungated leaves from dfee36d; run v11 at fae0e69 was stopped in detailed routing without it. The ECO
+routed in one session (1 h 1 min, no DRT-1231). The sign-off gives SIGNOFF FAIL, 27 checks passed, failed clocks and record (runs/signoff.csv holds release 1.1's figures and is renewed only by a release run). Its figures:
+setup +19.3 ps at SS in func, hold +10.9 ps at FF, +17.9 ps at TT and +29.1 ps at SS (func and
+shift equal), so hold meets the specification's +6 ps at FF; LVS, DRC, gate-level
+simulation, equivalence, crossings (8 of 8, with the ring reset's synchronizer), IR drop, power
+(80.8 mW), mutants and coverage pass; 71,236 cells, 556.5 mm of wire. The sign-off fails its clocks check on port skew: 55.8 ps at SS against 45.45 ps (60.2 ps at
+FF), with 102 of 899 port registers over, the latest u_loader.skid_keep[11] at 367 ps against a
+mean of 311 ps. Own scripts (build/signoff/own): scan flush, four-state reset (RTL and netlist),
+Vt mix (SLVT 2.55%), reserved tracks and views (LEF MD5 dbf9c1da4886da05552e99f6bc46052a, release
+1.0's) pass. Three fail, each in signoff/pending: the floorplan check (571 RVT leaf drivers from
+the trim), the clock report (mean insertion 333.7 ps against 300 ps, skew 76.2 ps against 60 ps,
+west port registers up to 50.4 ps above their mean against 30 ps) and the reserved-track coupling
+run (func setup -12.98 ps at SS on crd_tdata[126] to u_loader.head_data[126]; hold with the
+tracks filled +8.71 ps at FF in func and +7.55 ps in shift, which meet +6 ps). runs/route_v12.png
+is its final layout. So main's RTL is laid out at one commit and holds at FF alone and coupled, but
+it is not signed off, and release 1.1 (48f23e4) stays the released block.
+
+The scripts of run v8's one-off edits stay in the tree and CI runs neither: flow/eco_sram_clock.tcl
+ran at a95c1cf inside run v8's ECO (`make eco LIMAY_ECO_PRE_REPAIR_TCL=$PWD/flow/eco_sram_clock.tcl`)
+and flow/eco_sram_clock_rename.tcl at 1ff2019 before its final stage. The tree stage builds the
+SRAM clocks right from 59fb7fb, and run v12 needs neither.
 
 Open for the mended RTL:
-- One `make signoff` at one commit of the mended RTL, b97dce6 or later (the configuration
-  exchange's reset), with the mended ECO of c04a89b: about 4 h, not yet made. Run v8 is stages of
-  2984193 with the ECO and sign-off of later commits, and main's RTL has changed since (b97dce6).
-  Run v10 (runs/, run v10), a fresh-clone run at b97dce6, was stopped in detailed routing: its tree
-  hangs sram_clock_buffer_4 on clknet_4_2_0_clk_regs 98.3 um from its leaf, without the feed
-  buffer of run v8's edit, and reads setup -14.2 ps and hold +10.0 ps at global route.
-- Hold at FF: +4.19 ps in run v8's sign-off and +0.79 ps in its coupling run (on
-  u_in_bank.u_macro/wd_in[242]) against +6 ps. Traced (runs/, run e3): the ECO repaired hold on
-  parasitics that still held placement estimates on some nets and read +12.0 ps where its own
-  extraction read +1.2 ps. From c04a89b it queries timing before reading the extracted parasitics
-  and repairs hold again until its extracted reading is 8 ps or more. On run v8's database it
-  reads +9.07 ps at FF with the tracks' couplings and +7.25 ps of setup at SS; that edit has not
-  been routed or signed off. Setup with the reserved tracks filled (-2.03 ps in run v8), skew
-  60.4 ps and RVT leaf drivers stand in signoff/pending.
-- ECO routing meets DRT-1231 on the same pin in every ECO of run v8 and then routes in a second
-  session: about 27 min of the router's first session are lost each time.
+- Port skew and clock skew (run v12): the west corner's loader registers (u_loader.skid_keep,
+  skid_data) hang on clknet_leaf_34_clk_regs at the die's north-west corner, fed from
+  clknet_4_10_0_clk_regs 47 um away, and arrive about 55 ps after the port registers' mean. That
+  net read 68.5 ps of slew in run v11's placement estimate, under the tree stage's 90 ps split
+  limit. The hold buffers that the ports' hold then needs (three HB4xp67 on crd_tdata[126]) cost
+  the coupling run its setup. Not mended in this run.
+- The ECO's reading after its repair was setup -20.6 ps at SS with the tracks' couplings, while
+  its repair's own view read +9.25 ps; it repairs hold again on such a reading but not setup. The
+  sign-off alone reads +19.3 ps, the coupling run -12.98 ps.
+- The clk mean insertion (333.7 ps) and the trim's RVT leaf drivers stand in signoff/pending as
+  in the runs before.
 - A LIST_ERROR of a fault in the middle of a list can be late by the wait of the good beat ahead
   of it for a mapper read of the output bank (up to about 32 cycles by reading the RTL, 5 seen in
   the top-level bench). The acceptance bench checks LIST_ERROR within 16 cycles of the last beat for one rejected
