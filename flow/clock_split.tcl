@@ -205,3 +205,77 @@ proc clock_split::run_trunks {port} {
   utl::info FLW 917 [format "%d nets above the ungated %s leaves over %.0f ps of slew split in two, worst now %.1f ps" \
     [llength $over] $port $trunk_limit_ps $worst]
 }
+
+# The leaf buffers are moved to their registers after the tree is built, so a net right above the
+# ungated leaves can keep its driver where the tree builder put it, far from the leaf buffers that
+# it feeds, and then every branch carries the long wire. Global routing reads such a net at about
+# twice the slew of the placement estimate, and a larger driver barely helps, since the wire's
+# resistance dominates (runs/, run v13). A driver that stands over LIMAY_CLOCK_CENTRE_UM (default
+# 25) um from the median of its loads is moved to that median, so that the long wire is one branch
+# of the net above, which has few loads. Only nets whose loads are all last-stage clock buffers
+# (leaf drivers, SRAM clock buffers) are moved, so that the tree above keeps its shape; the nets
+# above are then checked by run_trunks.
+namespace eval clock_split {
+  variable centre_um [expr {[info exists ::env(LIMAY_CLOCK_CENTRE_UM)] ? $::env(LIMAY_CLOCK_CENTRE_UM) : 25}]
+}
+
+proc clock_split::last_stage {iterm} {
+  if {![clock_tree::is_buffer $iterm]} {
+    return 0
+  }
+  set net [clock_tree::output [$iterm getInst]]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [clock_tree::loads $net] {
+    if {([clock_tree::is_buffer $load] && ![clock_tree::is_dummy_load $load]) || [string match ICG* [clock_tree::master $load]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clock_split::centre_trunks {port} {
+  variable centre_um
+  set limit [ord::microns_to_dbu $centre_um]
+  set moved 0
+  set checked 0
+  foreach net [lreverse [trunks $port]] {
+    set loads {}
+    set last 1
+    foreach iterm [sinks $net] {
+      if {[clock_tree::is_dummy_load $iterm]} {
+        continue
+      }
+      if {![last_stage $iterm]} {
+        set last 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {!$last || ![llength $loads]} {
+      continue
+    }
+    incr checked
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set median_x [clock_tree::median [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]]
+    set median_y [clock_tree::median [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]]
+    set distance [expr {abs($median_x - $x) + abs($median_y - $y)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    $inst setLocation [expr {$median_x - [$master getWidth] / 2}] [expr {$median_y - [$master getHeight] / 2}]
+    incr moved
+    utl::info FLW 918 [format "%s, %d loads: driver %s moved %.1f um to the median of its loads" \
+      [$net getName] [llength $loads] [$inst getName] [ord::dbu_to_microns $distance]]
+  }
+  if {$moved} {
+    estimate_parasitics -placement
+  }
+  utl::info FLW 919 [format "%d of %d nets above the ungated %s leaves had their driver over %.0f um from their loads' median" \
+    $moved $checked $port $centre_um]
+  return $moved
+}

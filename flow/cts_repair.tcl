@@ -64,8 +64,10 @@ source $::env(LIMAY_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# slow nets above the leaves split before the branches are balanced
+# nets above the leaves: drivers moved to their loads, then slow nets split, before the branches
+# are balanced
 source $::env(LIMAY_FLOW)/clock_split.tcl
+clock_split::centre_trunks clk
 clock_split::run_trunks clk
 
 # gated branches balanced against the ungated registers, after the buffers that feed only late
