@@ -1,5 +1,5 @@
-# clk register arrivals and gated branch offsets at SS with global-route parasitics, for judging a
-# tree before detailed routing; the placement estimates read long leaves early
+# clk register arrivals, gated branch offsets and port register arrivals at SS with global-route
+# parasitics, for judging a tree before detailed routing; the placement estimates read long leaves early
 
 foreach name {CLOCK_GRT_ODB CLOCK_GRT_SDC CLOCK_GRT_LIBS CLOCK_GRT_LAYERS CLOCK_GRT_ROUTING} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -69,4 +69,100 @@ foreach net [clock_tree::nets clk] {
       }
     }
   }
+}
+
+# Port registers: the flops reached from a data port with a name of the specification's port
+# prefixes through combinational cells only (clock gates and macros left out), with their
+# arrivals against their own mean as the sign-off's port skew counts them, and the clock nets
+# that hold them, latest last, with the leaf driver's input slew and its distance from the driver
+# of the net above.
+set block [ord::get_db_block]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(crd_|mem_|res_|ring_in_|ring_out_)} [$bterm getName]]} {
+    continue
+  }
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set pending [list [$bterm getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] != $forward || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]]} {
+          dict set port_registers [$inst getName] 1
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next ne "NULL" && [$other isInputSignal] == !$forward && [$next getSigType] ni {POWER GROUND}} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+}
+set port_arrivals {}
+set port_leaves {}
+foreach name [dict keys $port_registers] {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    puts "clock_branches_grt: port register $name has no clock pin"
+    exit 1
+  }
+  set pin [get_pins [string map {\\ {}} $name]/CLK]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "clk"} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  lappend port_arrivals $arrival
+  dict lappend port_leaves [[$clock_pin getNet] getName] $arrival
+}
+if {![llength $port_arrivals]} {
+  puts "clock_branches_grt: no clk port register"
+  exit 1
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+set port_worst 0
+foreach arrival $port_arrivals {
+  set port_worst [expr {max($port_worst, abs($arrival - $port_mean))}]
+}
+puts [format "clk port registers %d: mean %.1f ps, min %.1f, max %.1f, furthest from the mean %.1f ps" \
+  [llength $port_arrivals] $port_mean [tcl::mathfunc::min {*}$port_arrivals] \
+  [tcl::mathfunc::max {*}$port_arrivals] $port_worst]
+set rows {}
+dict for {name arrivals} $port_leaves {
+  lappend rows [list $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+foreach row [lsort -real -index 1 $rows] {
+  lassign $row name mean count
+  set driver [[$block findNet $name] getFirstOutput]
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    puts [format "port leaf %-32s %3d %+7.1f ps" $name $count [expr {$mean - $port_mean}]]
+    continue
+  }
+  set above [[$input getNet] getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  lassign [$above getAvgXY] found above_x above_y
+  puts [format "port leaf %-32s %3d %+7.1f ps, %s input slew %.1f ps, %.1f um from the driver of %s" \
+    $name $count [expr {$mean - $port_mean}] [[$inst getMaster] getName] \
+    [get_property [get_pins [string map {\\ {}} [$inst getName]]/A] slew_max] \
+    [ord::dbu_to_microns [expr {abs($x - $above_x) + abs($y - $above_y)}]] [[$input getNet] getName]]
 }

@@ -38,7 +38,7 @@ clock-slew:
 	CLOCK_SLEW_LIBS="$$(for list in TC_NLDM_LIB_FILES ADDITIONAL_LIBS; do $(ORFS) print-$$list | sed -n "s/^$$list: //p"; done)" \
 	openroad -exit -no_splash -threads 4 scripts/clock_slew.tcl
 
-# clk arrivals and gated branches at SS with global-route parasitics, on a tree-stage or later database
+# clk arrivals, gated branches and port registers at SS with global-route parasitics, on a tree-stage or later database
 CLOCK_GRT_INPUT ?= $(SCRIPTS_RESULTS)/5_1_grt.odb
 clock-grt:
 	CLOCK_GRT_ODB=$(CLOCK_GRT_INPUT) CLOCK_GRT_SDC=constraints/limay_pce_func.sdc \

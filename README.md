@@ -389,7 +389,7 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 | `make reserved-coupling` | timing of 6_final.odb with a switching M7 wire on every reserved track (specification, Sign-off), in both modes at the flow's slow and fast corners beside the block's own figures. Track couplings count twice in late analysis and not at all in early analysis. It fails on a negative slack. Parasitics, logs and the coupled nets are written to build/reserved_coupling. |
 | `bash tests/cases/scripts/coupling_gcd.sh` | the same run on ORFS's asap7 gcd, routed with the reserved-track blockages (about 3 min, outside CI). It passes at a relaxed clock and fails at one where only the track coupling makes the slack negative. |
 | `python3 scripts/count_cells.py` | cells by unit against the plan's estimate |
-| `make clock-grt` | clk arrivals and each gated branch against the ungated mean at SS with global-route parasitics, on 5_1_grt.odb or another database (CLOCK_GRT_INPUT) |
+| `make clock-grt` | clk arrivals, each gated branch against the ungated mean, and the port registers against their own mean by clock net, at SS with global-route parasitics, on 5_1_grt.odb or another database (CLOCK_GRT_INPUT) |
 | `make hold-split`, `make power-split` | hold cells of a database by path class, and the sign-off's power rows by unit and kind (also written by `make signoff-checks`) |
 | `scripts/eco_repeat.sh WORK_A WORK_B` | compares two runs of `make eco` (their FLOW_WORK folders): the ECO's own lines in the logs of its edit and routing steps, and the MD5 sums of 5_4_eco_edit.odb and 5_route.odb |
 
