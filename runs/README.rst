@@ -353,6 +353,15 @@ at both corners once a clock tree exists.
      - 0
      - clean
      - 71,236 cells
+   * - v13
+     - 79fcec0
+     - the stages one by one in one clone (to scan stitching at 1b40aab, which 79fcec0 does not change for them), the tree stage's drivers moved to their loads, sign-off with --record: SIGNOFF PASS, 28 checks, port skew 21.8 ps; own floorplan (507 RVT) and clock report (mean insertion 330.6 ps) fail; not a release
+     - +21.8 (sign-off)
+     - 
+     - +9.9 FF (sign-off)
+     - 0
+     - clean
+     - 71,157 cells
 
 Release 1.0
 -----------
@@ -411,4 +420,5 @@ Records
 - Layout of the mended RTL (run v8), with run v9's start in a second clone.
 - The timing ECO's hold reading on run v8's databases, and run v10's start (runs e3 and v10).
 - Layout of the mended RTL in one run (runs v11 and v12).
+- Port registers and the nets above the leaves (run v13).
 - RTL freeze.
