@@ -65,13 +65,12 @@ in stepped passes; the RTL, outline, pins, grid and LEF abstract are 1.0's.
 
 ## RTL freeze
 
-The RTL is frozen at commit b372195 (no RTL file has changed since), declared before the routed
-sign-off, with coverage at 99.1% of lines and 99.2% of branches. Its outline: die 212.544 x
-177.120 um (37,645.8 um2, aspect 1.2000), core 209.952 x 174.960 um (36,733.2 um2), 46.02%
+The RTL is frozen at commit b372195, declared before the routed sign-off, with coverage at
+99.1% of lines and 99.2% of branches. Its outline: die 212.544 x 177.120 um (37,645.8 um2, aspect 1.2000), core 209.952 x 174.960 um (36,733.2 um2), 46.02%
 starting utilization (run p1) and 52% after the clock tree and global routing (run g3). A later
 RTL change names the report, review or failing test that calls for it. The record is in runs/
 (RTL freeze). The RTL has changed since for release 1.2's area recovery (frozen again at 073143d)
-and for the five defects below.
+and for the seven defects below.
 
 ## Status
 
