@@ -519,14 +519,21 @@ proc clock_tree::balance {port delay_master tolerance_ps raise rounds} {
 }
 
 
-# The leaf drivers stay LVT for the supply drop, and the tree above them lands their inputs over
-# about 60 ps (trial t1c at global route: 349 to 419 ps at the registers). In each pass, every
-# leaf whose registers' mean lies more than the tolerance from the mean of every register of the
-# network takes the next threshold flavour that moves it back, SLVT when late and RVT when early;
-# a flavour shares its footprint and pins, so nothing moves. The parasitics are then estimated
-# again with the caller's command before the next pass reads the arrivals: read straight after
-# a swap, the nets around it had lost their parasitics (one leaf 57 ps early; estimated again,
-# 9.9 ps for LVT to SLVT and 11.2 ps for LVT to RVT, trial t7).
+# The leaf drivers stay LVT (specification, Clock tree and Vt), and the tree above them lands their
+# inputs over about 70 ps (run v13 at global route: 346.3 to 417.7 ps at the registers). In each
+# pass, every leaf whose registers' mean lies more than the tolerance from the mean of every
+# register of the network takes the next LVT buffer size that moves it back: a stronger one when
+# late, a weaker one when early, along the sizes in `ladder`. The resized drivers' nets are
+# routed again in an incremental global route and the parasitics estimated again with the
+# caller's command before the next pass reads the arrivals: read straight after a swap, the nets
+# around it had lost their parasitics (one leaf 57 ps early; trial t7). A weaker driver whose
+# leaf then reads more slew at a register than the leaves' limit goes back to its size and
+# stays there. The swaps leave cells overlapping; the caller legalizes them.
+namespace eval clock_tree {
+  variable ladder {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  variable leaf_slew_ps [expr {[info exists ::env(LIMAY_CLOCK_SLEW_PS)] ? $::env(LIMAY_CLOCK_SLEW_PS) : 45}]
+}
+
 proc clock_tree::leaf_arrivals {port} {
   set leaves {}
   foreach net [nets $port] {
@@ -541,50 +548,96 @@ proc clock_tree::leaf_arrivals {port} {
   return $leaves
 }
 
+proc clock_tree::leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [loads $net] {
+    set slew [get_property [get_pins [string map {\\ {}} [$iterm getName]]] slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# swaps {inst master ...} inside an incremental global route, which routes the touched nets again
+proc clock_tree::resize {swaps estimate} {
+  global_route -start_incremental
+  foreach {inst master} $swaps {
+    $inst swapMaster $master
+  }
+  global_route -end_incremental
+  uplevel #0 $estimate
+}
+
 proc clock_tree::trim_leaves {port tolerance_ps passes estimate} {
+  variable ladder
+  variable leaf_slew_ps
   set db [ord::get_db]
+  set held {}
   for {set pass 0} {$pass <= $passes} {incr pass} {
     set leaves [leaf_arrivals $port]
     set all [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
     set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
     set spread [format "registers %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean]
     if {$pass == $passes} {
-      utl::info FLW 957 "$port after $passes passes: $spread"
+      set sizes {}
+      foreach leaf $leaves {
+        dict incr sizes [[[[[lindex $leaf 0] getFirstOutput] getInst] getMaster] getName]
+      }
+      utl::info FLW 957 "$port after $passes passes: $spread; leaf drivers [lsort -stride 2 -index 0 $sizes]"
       break
     }
+    set swaps {}
+    set weaker {}
     set faster 0
     set slower 0
+    set ends 0
     foreach leaf $leaves {
       lassign $leaf net arrivals
       set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+      if {abs($offset) <= $tolerance_ps} {
+        continue
+      }
       set inst [[$net getFirstOutput] getInst]
       set name [[$inst getMaster] getName]
-      if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} $name -> cell flavour]} {
+      set size [lsearch -exact $ladder [regsub {_ASAP7_75t_L$} $name {}]]
+      if {$size < 0 || ![string match *_ASAP7_75t_L $name] || [dict exists $held [$inst getName]]} {
+        incr ends
         continue
       }
-      if {$offset > $tolerance_ps} {
-        set next [dict get {R L L SL SL SL} $flavour]
-      } elseif {$offset < -$tolerance_ps} {
-        set next [dict get {SL L L R R R} $flavour]
-      } else {
+      set next [expr {$offset > 0 ? $size + 1 : $size - 1}]
+      if {$next < 0 || $next >= [llength $ladder]} {
+        incr ends
         continue
       }
-      if {$next eq $flavour} {
-        continue
-      }
-      set master [$db findMaster ${cell}_ASAP7_75t_$next]
+      set master [$db findMaster [lindex $ladder $next]_ASAP7_75t_L]
       if {$master eq "NULL"} {
-        utl::error FLW 956 "no $next flavour of $name"
+        utl::error FLW 956 "no [lindex $ladder $next]_ASAP7_75t_L in the libraries"
       }
-      $inst swapMaster $master
+      lappend swaps $inst $master
       if {$offset > 0} {
         incr faster
       } else {
         incr slower
+        lappend weaker $inst $net [$inst getMaster]
       }
     }
-    utl::info FLW 957 "$port pass [expr {$pass + 1}]: $spread; beyond $tolerance_ps ps, $faster late leaf drivers one flavour faster, $slower early ones one slower"
-    uplevel #0 $estimate
+    utl::info FLW 957 "$port pass [expr {$pass + 1}]: $spread; beyond $tolerance_ps ps, $faster late leaf drivers one LVT size stronger, $slower early ones one weaker, $ends at the end of the sizes or held"
+    if {![llength $swaps]} {
+      continue
+    }
+    resize $swaps $estimate
+    set back {}
+    foreach {inst net master} $weaker {
+      if {[leaf_slew $net] > $leaf_slew_ps} {
+        lappend back $inst $master
+        dict set held [$inst getName] 1
+      }
+    }
+    if {[llength $back]} {
+      utl::info FLW 920 "$port pass [expr {$pass + 1}]: [expr {[llength $back] / 2}] weaker leaf drivers over $leaf_slew_ps ps of slew at a register, back to their size and held"
+      resize $back $estimate
+    }
   }
 }
 

@@ -1,15 +1,13 @@
-# After the global route stage's repairs, the clk leaf drivers trimmed by threshold flavour at the
-# stage's own global-route parasitics, the hold misses that this makes repaired, and the route
-# guides written again for the detailed router (runs/, release 1.2's tree trials, trial t7d).
+# After the global route stage's repairs, the clk leaf drivers trimmed by LVT buffer size at the
+# stage's own global-route parasitics, the hold misses that this makes repaired, the cells
+# legalized and the route guides written again for the detailed router.
 #
-# At trial t1c's tree only global route with the clock on M5 to M7 named the routed run's latest
-# and earliest registers (71.8 ps there, 67.9 ps routed). A threshold flavour keeps the cell's
-# footprint and pins, so no route changes. On trial t1c's tree, three passes with a tolerance of
-# 8 ps took the stage's reading from 69.7 to 52.1 ps, and a fresh global route of the database
-# written after the hold repair read 60.9 ps (79.0 ps untrimmed, which routed to 65.2 ps at
-# sign-off); slow setup at the stage's end fell from +0.1 to -7.8 ps. Not yet routed.
+# Global route with the clock on M5 to M7 names the routed run's latest and earliest registers
+# (trial t1c: 71.8 ps there, 67.9 ps routed). The leaf drivers stay LVT (specification, Clock tree
+# and Vt), so the trim changes their size, not their threshold flavour; each pass routes the
+# resized drivers' nets again before it reads the arrivals (flow/clock_tree.tcl).
 source $::env(LIMAY_FLOW)/clock_tree.tcl
-clock_tree::trim_leaves clk 8 3 {estimate_parasitics -global_routing}
+clock_tree::trim_leaves clk 8 5 {estimate_parasitics -global_routing}
 
 # In the stage's own order: parasitics, repair, then the placement and the new nets' routes. After
 # the swaps, repair_timing -hold stopped with EST-0104 unless the parasitics were estimated once
