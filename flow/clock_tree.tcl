@@ -520,20 +520,17 @@ proc clock_tree::balance {port delay_master tolerance_ps raise rounds} {
 
 
 # The leaf drivers stay LVT (specification, Clock tree and Vt), and the tree above them lands their
-# inputs over about 70 ps (run v13 at global route: 346.3 to 417.7 ps at the registers). In each
-# pass, every leaf whose registers' mean lies more than the tolerance from the mean of every
-# register of the network takes the next LVT buffer size that moves it back: a stronger one when
-# late, a weaker one when early, along the sizes in `ladder`. The resized drivers' nets are
-# routed again in an incremental global route and the parasitics estimated again with the
-# caller's command before the next pass reads the arrivals: read straight after a swap, the nets
-# around it had lost their parasitics (one leaf 57 ps early; trial t7). A weaker driver whose
-# leaf then reads more slew at a register than the leaves' limit goes back to its size and
-# stays there. The swaps leave cells overlapping; the caller legalizes them.
-namespace eval clock_tree {
-  variable ladder {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  variable leaf_slew_ps [expr {[info exists ::env(LIMAY_CLOCK_SLEW_PS)] ? $::env(LIMAY_CLOCK_SLEW_PS) : 45}]
-}
-
+# inputs over about 70 ps (run v14 at global route: 349.2 to 419.4 ps at the registers). In each
+# pass, every leaf whose registers' mean lies more than the tolerance, and more than half of one
+# delay buffer's measured delay, before the first pass's mean of every register of the network
+# gets a delay buffer in front of its driver's input, placed on the driver. The delay buffer is a
+# tree cell above the leaves, so the caller names an SLVT one; the caller also legalizes the
+# cells. The new and edited nets are routed in an incremental global route and the parasitics
+# estimated again with the caller's command before the next pass reads the arrivals: read
+# straight after an edit, the nets around it had lost their parasitics (trial t7). Late leaves
+# keep their drivers, and early ones keep their size: an LVT buffer stronger than BUFx12 has twice
+# its input load, which slowed the net above a group of late leaves for all of them, and weaker
+# LVT drivers left the early leaves early (runs/, run v14).
 proc clock_tree::leaf_arrivals {port} {
   set leaves {}
   foreach net [nets $port] {
@@ -548,96 +545,76 @@ proc clock_tree::leaf_arrivals {port} {
   return $leaves
 }
 
-proc clock_tree::leaf_slew {net} {
-  set worst 0.0
-  foreach iterm [loads $net] {
-    set slew [get_property [get_pins [string map {\\ {}} [$iterm getName]]] slew_max]
-    if {[string is double -strict $slew]} {
-      set worst [expr {max($worst, $slew)}]
-    }
+proc clock_tree::leaf_offsets {leaves} {
+  set all [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set offsets {}
+  foreach leaf $leaves {
+    lassign $leaf net arrivals
+    dict set offsets [$net getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
   }
-  return $worst
+  return [list $mean [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $offsets]
 }
 
-# swaps {inst master ...} inside an incremental global route, which routes the touched nets again
-proc clock_tree::resize {swaps estimate} {
-  global_route -start_incremental
-  foreach {inst master} $swaps {
-    $inst swapMaster $master
+proc clock_tree::trim_leaves {port delay_master tolerance_ps passes estimate} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_master]
+  if {$master eq "NULL"} {
+    utl::error FLW 956 "no $delay_master in the libraries"
   }
-  global_route -end_incremental
-  uplevel #0 $estimate
-}
-
-proc clock_tree::trim_leaves {port tolerance_ps passes estimate} {
-  variable ladder
-  variable leaf_slew_ps
-  set db [ord::get_db]
-  set held {}
+  set step 0.0
+  set delayed {}
+  set count 0
+  set reference {}
   for {set pass 0} {$pass <= $passes} {incr pass} {
     set leaves [leaf_arrivals $port]
-    set all [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-    set spread [format "registers %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean]
+    lassign [leaf_offsets $leaves] mean low high offsets
+    if {$reference eq {}} {
+      set reference $mean
+    }
+    dict for {name offset} $offsets {
+      dict set offsets $name [expr {$offset + $mean - $reference}]
+    }
+    set spread [format "registers %.1f to %.1f ps, mean %.1f ps" $low $high $mean]
+    if {[dict size $delayed]} {
+      set gains [lmap {name before} $delayed {expr {[dict get $offsets $name] - $before}}]
+      set step [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    }
     if {$pass == $passes} {
-      set sizes {}
-      foreach leaf $leaves {
-        dict incr sizes [[[[[lindex $leaf 0] getFirstOutput] getInst] getMaster] getName]
-      }
-      utl::info FLW 957 "$port after $passes passes: $spread; leaf drivers [lsort -stride 2 -index 0 $sizes]"
+      utl::info FLW 957 "$port after $passes passes: $spread; $count delay buffers, [format %.1f $step] ps each"
       break
     }
-    set swaps {}
-    set weaker {}
-    set faster 0
-    set slower 0
-    set ends 0
+    set bound [expr {max($tolerance_ps, 0.5 * $step)}]
+    set delayed {}
+    global_route -start_incremental
     foreach leaf $leaves {
-      lassign $leaf net arrivals
-      set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-      if {abs($offset) <= $tolerance_ps} {
+      set net [lindex $leaf 0]
+      set offset [dict get $offsets [$net getName]]
+      if {$offset >= -$bound} {
         continue
       }
-      set inst [[$net getFirstOutput] getInst]
-      set name [[$inst getMaster] getName]
-      set size [lsearch -exact $ladder [regsub {_ASAP7_75t_L$} $name {}]]
-      if {$size < 0 || ![string match *_ASAP7_75t_L $name] || [dict exists $held [$inst getName]]} {
-        incr ends
-        continue
-      }
-      set next [expr {$offset > 0 ? $size + 1 : $size - 1}]
-      if {$next < 0 || $next >= [llength $ladder]} {
-        incr ends
-        continue
-      }
-      set master [$db findMaster [lindex $ladder $next]_ASAP7_75t_L]
-      if {$master eq "NULL"} {
-        utl::error FLW 956 "no [lindex $ladder $next]_ASAP7_75t_L in the libraries"
-      }
-      lappend swaps $inst $master
-      if {$offset > 0} {
-        incr faster
-      } else {
-        incr slower
-        lappend weaker $inst $net [$inst getMaster]
-      }
+      set input [[[$net getFirstOutput] getInst] findITerm A]
+      set parent [$input getNet]
+      set buffer [odb::dbInst_create $block $master clock_trim_$count]
+      set between [odb::dbNet_create $block clock_trim_net_$count]
+      incr count
+      $between setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $between
+      $input connect $between
+      lassign [[$input getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set delayed [$net getName] $offset
     }
-    utl::info FLW 957 "$port pass [expr {$pass + 1}]: $spread; beyond $tolerance_ps ps, $faster late leaf drivers one LVT size stronger, $slower early ones one weaker, $ends at the end of the sizes or held"
-    if {![llength $swaps]} {
+    global_route -end_incremental
+    utl::info FLW 957 "$port pass [expr {$pass + 1}]: $spread; [dict size $delayed] leaves over [format %.1f $bound] ps before the first pass's mean get a delay buffer"
+    if {![dict size $delayed]} {
+      set passes [expr {$pass + 1}]
       continue
     }
-    resize $swaps $estimate
-    set back {}
-    foreach {inst net master} $weaker {
-      if {[leaf_slew $net] > $leaf_slew_ps} {
-        lappend back $inst $master
-        dict set held [$inst getName] 1
-      }
-    }
-    if {[llength $back]} {
-      utl::info FLW 920 "$port pass [expr {$pass + 1}]: [expr {[llength $back] / 2}] weaker leaf drivers over $leaf_slew_ps ps of slew at a register, back to their size and held"
-      resize $back $estimate
-    }
+    uplevel #0 $estimate
   }
 }
 
