@@ -320,9 +320,8 @@ What the later trials found (runs/, run w1, trial t7 and the abstract's pins):
   mean, routed). The earlier readings of the map queue rows as the late branches came from the
   wrong layers.
 - A trim of the clk leaf drivers by threshold flavour at the end of global route (LVT to SLVT when
-  late, LVT to RVT when early, in passes with the parasitics estimated again; flow/grt_trim.tcl)
-  took trial t1c's tree from 79.0 to 60.9 ps at global route (trial t7d). It has not been routed
-  yet.
+  late, LVT to RVT when early, in passes with the parasitics estimated again; flow/grt_trim.tcl
+  before 21ef982) took trial t1c's tree from 79.0 to 60.9 ps at global route (trial t7d).
 - Trial t1c's LEF abstract was not release 1.0's: place_pins followed the new netlist and moved
   pins along their edges. No check looked at pin positions. From 2e7fb25 the pins are frozen at
   release 1.0's places (flow/pins_frozen.tcl) and `make views` fails unless the abstract's MD5 is
@@ -359,7 +358,8 @@ Open for 1.2:
 - Pins: the place stage erases FOOTPRINT_TCL from its environment, so its io_placement step ran
   place_pins and moved the frozen pins; `make views` caught it. Place them again after that step.
 - RVT: the specification allows RVT for leakage recovery only and the floorplan check fails on any
-  RVT cell; the trim's early leaves need a slower LVT buffer, or the rule a reasoned change.
+  RVT cell; from 31f0e94 the trim gives an early leaf an SLVT delay buffer in front of its LVT
+  driver instead.
 - Skew: run v7's bulk is narrow (1st to 99th percentile 34.2 ps at global route), and its 30 latest
   registers sit on one upper net of the register tree spread over about 92 x 67 um, which needs
   splitting. Attempts so far: the buffer raise (t1c), balances at other estimates (t2 to t6), the
