@@ -362,6 +362,24 @@ at both corners once a clock tree exists.
      - 0
      - clean
      - 71,157 cells
+   * - v14
+     - 21ef982
+     - make signoff from a fresh clone, leaf trim by LVT buffer size: clk registers 351.4 to 421.6 ps after it (346.3 to 417.7 ps before); stopped in global route, then trials a to h of the trim on its untrimmed global route
+     - +0.8 (global route, untrimmed)
+     - 0.0
+     - -0.3 FF (global route, untrimmed)
+     - 0
+     - 
+     - 70,336 cells
+   * - v15
+     - 31f0e94
+     - make signoff from a fresh clone, one commit, early clk leaves behind SLVT delay buffers, leaf drivers LVT: SIGNOFF PASS, 29 checks with record; own floorplan passes (0 RVT); own clock report fails (mean insertion 333.8 ps, skew 65.0 ps); coupling shift hold +4.58 ps at FF, under the specification's +6 ps; not a release
+     - +23.9 (sign-off)
+     - 
+     - +12.0 FF (sign-off)
+     - 0
+     - clean
+     - 70,965 cells at global route
 
 Release 1.0
 -----------
@@ -421,4 +439,5 @@ Records
 - The timing ECO's hold reading on run v8's databases, and run v10's start (runs e3 and v10).
 - Layout of the mended RTL in one run (runs v11 and v12).
 - Port registers and the nets above the leaves (run v13).
+- LVT leaf drivers and one make signoff (runs v14 and v15).
 - RTL freeze.

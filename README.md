@@ -192,8 +192,8 @@ Seven defects were found in the RTL after release 1.1, each against the interfac
 specification; the sixth came in with the mend of the fifth, and the seventh with the mend of the sixth. Releases 1.0 and 1.1 and the RTL
 frozen for 1.2 carry the first five, run v8 carries the sixth, b97dce6 and c04a89b to 670d598 carry the seventh, and main mends them all,
 and each has a test in the unit benches or the four-state check that fails on the old RTL and
-passes now (`make unit`, `make xprop`). CI (.ci/run) on a fresh clone of 3d734b6 with a clean
-environment passed all 11 steps (56 min at nice 19 beside run v13's detailed routing; about 20 min
+passes now (`make unit`, `make xprop`). CI (.ci/run) on a fresh clone of 31f0e94 with a clean
+environment passed all 11 steps (59 min at nice 19 beside run v15's detailed routing; about 20 min
 alone).
 
 | defect | mend | test | commit |
@@ -210,47 +210,41 @@ The kit has no scan flop with an asynchronous clear, so the four reset synchroni
 only flops off the scan chains (specification, Modes). The place stage's io_placement step moved
 the frozen pins in run v7; from fc4d9c9 they are put back after it.
 
-Run v13 (runs/, run v13) lays out main's RTL with the tree stage of 79fcec0, in one clone with an
-empty build folder and a clean environment, the Makefile's stages one by one: synthesis to scan
-stitching at 1b40aab, which 79fcec0 does not change for those stages, and the tree stage, global and
-detailed routing, the ECO, the final stage and `make signoff-checks` at 79fcec0 (18:04 to 22:56, 25
-December). A fresh clone at 79fcec0 rebuilds every stage, since every flow script is a
-prerequisite of the floorplan, and that single `make signoff` was not run. The tree stage now moves
-the driver of a net right above the ungated clk leaves to the median of its loads when it stands
-over 25 um from it (FLW-0918): on the tree of 1b40aab, which repeats run v12's, one such net fed eleven leaf buffers 40 to 64 um west of
-its driver, read 134 ps of slew at global route, and its 102 port registers set the port skew. The
-sign-off ran with `--record` (SIGNOFF_RECORD=1), so runs/signoff.csv holds run v13's figures, and
-gives SIGNOFF PASS, 28 checks passed (record not applicable in a recording run). Its figures: setup
-+21.8 ps at SS in func, hold +9.9 ps at FF, +18.1 ps at TT and +28.6 ps at SS (func and shift
-equal), so hold meets the specification's +6 ps at FF; port skew 21.8 ps at SS, 21.0 ps at TT and
-20.5 ps at FF against 45.45 ps, 0 of 898 port registers over; clock slew 36.5 ps at TT; LVS, DRC,
-gate-level simulation, equivalence, crossings (8 of 8), IR drop, power (80.8 mW), mutants (29 of
-30, 20 of 20 in control logic) and coverage pass; 64,517 synthesized cells, cell area 10,832.5
-um2, 555.4 mm of wire. Own scripts (build/signoff/own): scan flush, four-state reset (RTL and
-netlist), Vt mix (SLVT 2.5%), reserved tracks, reserved-track coupling (func setup +3.07 ps at SS,
-hold +8.28 ps at FF in func and +10.90 ps in shift) and views (LEF MD5
-dbf9c1da4886da05552e99f6bc46052a, release 1.0's) pass. Two fail, each in signoff/pending: the
-floorplan check (507 RVT leaf drivers from the trim) and the clock report (mean insertion 330.6 ps
-against 300 ps; its skew, 55.2 ps, and the port register spread, west +17.6 / -13.3 ps, meet their
-bounds). runs/route_v13.png is its final layout. No release carries main's RTL: release 1.1
-(48f23e4) stays the released block.
+Run v15 (runs/, run v15) lays out main's RTL with `make signoff` at 31f0e94 from a fresh clone,
+with an empty build folder and a clean environment (00:59 to 05:27, 26 December). At the end of
+global route a clk leaf whose registers arrive more than 8 ps before the mean gets an SLVT delay
+buffer in front of its driver, which stays LVT (547 buffers; clk registers 363.9 to 417.7 ps at
+global route against 346.3 to 417.7 ps untrimmed). The sign-off compares against runs/signoff.csv (run v13's figures) and gives SIGNOFF PASS, 29 checks passed, record among them (19 of 19 items within 2%). Its figures: setup +23.9 ps at SS
+in func, hold +12.0 ps at FF, +18.4 ps at TT and +27.8 ps at SS, so hold meets the
+specification's +6 ps at FF; port skew 24.9 ps at SS, 22.7 ps at TT and 21.1 ps at FF, 0 of 898 port registers over, against 45.45 ps; clock slew 38.2 ps at TT;
+LVS, DRC, gate-level simulation, equivalence, crossings (8 of 8), IR drop, power (80.97 mW), mutants (29 of 30, 20 of 20 in control logic) and coverage pass; 64,517 synthesized cells, cell area 10,859 um2, 555.3 mm of wire. Own scripts
+(build/signoff/own): scan flush, four-state reset (RTL and netlist), Vt mix (SLVT 2.8%), reserved
+tracks, floorplan (0 RVT cells of 71,567), reserved-track coupling (with its own bound of 0 ps: func setup +4.78 ps at SS, hold +11.25 ps at FF in func and +4.58 ps in shift, which misses the specification's +6 ps) and views (LEF MD5 dbf9c1da4886da05552e99f6bc46052a, release 1.0's) pass. The clock report fails and stands in
+signoff/pending: mean insertion 333.8 ps against 300 ps, and skew 65.0 ps against 60 ps (308.5 to
+373.5 ps; the latest registers on the u_map_queue row gates' branches, which the trim, delaying
+early leaves only, leaves late); its port register spread (west +21.4 / -10.2 ps) meets its bound.
+runs/route_v15.png is its final layout. No release carries main's RTL: release 1.1 (48f23e4) stays
+the released block.
 
 The scripts of run v8's one-off edits stay in the tree and CI runs neither: flow/eco_sram_clock.tcl
 ran at a95c1cf inside run v8's ECO (`make eco LIMAY_ECO_PRE_REPAIR_TCL=$PWD/flow/eco_sram_clock.tcl`)
 and flow/eco_sram_clock_rename.tcl at 1ff2019 before its final stage. The tree stage builds the
-SRAM clocks right from 59fb7fb, and runs v12 and v13 need neither.
+SRAM clocks right from 59fb7fb, and the runs from v12 on need neither.
 
 Open for the mended RTL:
-- The clk mean insertion (330.6 ps in run v13's own clock report) and the trim's RVT leaf drivers
-  (507 in run v13) stand in signoff/pending as in the runs before.
-- Run v13's sign-off leaves one mutant alive: u_tile_control.u_ring_reset_sync.q held at 0 (the
+- The clk mean insertion (333.8 ps in run v15's own clock report, missed after three attempts) and
+  the clk skew (65.0 ps against 60 ps; run v13 read 55.2 ps with RVT and SLVT leaf drivers) stand
+  in signoff/pending. Two attempts keep the leaf drivers LVT (21ef982 by size, 31f0e94 by SLVT
+  delay buffers on early leaves); a late leaf has no LVT way to be made earlier at its own driver.
+- Run v15's sign-off leaves one mutant alive: u_tile_control.u_ring_reset_sync.q held at 0 (the
   ring reset as tile control sees it) is not caught by the sign-off's benches (29 of 30 caught,
   above the bar of 85%). Whether a unit bench catches it was not run, and no better test has been
   written yet.
 - The ECO repairs hold again when its reading after the repair is under 8 ps, but not setup; run
-  v13's reading was setup +5.19 ps at SS with the tracks' couplings (run v12's -20.6 ps).
-- Run v13 ran its stages one by one and its first four stages at 1b40aab; one `make signoff` at
-  one commit from a fresh clone of 79fcec0 or later has not run.
+  v15's reading was setup +3.53 ps at SS with the tracks' couplings.
+- Hold in shift at FF with the reserved tracks filled is +4.58 ps in run v15's coupling run, under
+  the specification's +6 ps (+10.68 ps without the couplings); the own coupling script tests 0 ps,
+  not +6 ps, so it passes. Not traced.
 - A LIST_ERROR of a fault in the middle of a list can be late by the wait of the good beat ahead
   of it for a mapper read of the output bank (up to about 32 cycles by reading the RTL, 5 seen in
   the top-level bench). The acceptance bench checks LIST_ERROR within 16 cycles of the last beat for one rejected
