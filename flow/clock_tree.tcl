@@ -556,6 +556,62 @@ proc clock_tree::leaf_offsets {leaves} {
   return [list $mean [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $offsets]
 }
 
+# The balance at the tree stage reads placement estimates and takes no delay buffer back once it
+# has placed one: in run v15 it ended with its worst branch 43.3 ps off, and nine gated branches
+# whose gates it had delayed (the cache lookup gate and eight map queue rows) read 29 to 34 ps
+# after the registers' mean at global route, and 365 to 373.5 ps at sign-off, the latest registers
+# of the block, while the leaf trim can only delay the early ones. At global route, a gated branch
+# whose registers' mean lies after the mean of every register of the network by more than the
+# tolerance, and by more than half of the stage of the delay buffer in front of its gate, loses
+# that buffer: the gate goes back onto the buffer's input net, in an incremental global route,
+# and the parasitics are estimated again with the caller's command.
+proc clock_tree::drop_gate_delays {port tolerance_ps estimate} {
+  lassign [leaf_offsets [leaf_arrivals $port]] mean
+  set taken {}
+  foreach net [nets $port] {
+    foreach iterm [loads $net] {
+      if {![string match ICG* [master $iterm]]} {
+        continue
+      }
+      set gate [$iterm getInst]
+      set clock [$gate findITerm CLK]
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]
+          || [llength [loads [$clock getNet]]] != 1} {
+        continue
+      }
+      set registers [registers_below [output $gate]]
+      if {![llength $registers]} {
+        continue
+      }
+      set offset [expr {[mean_arrival $registers] - $mean}]
+      set input [[$driver getInst] findITerm A]
+      set stage [expr {[pin_arrival $clock] - [pin_arrival $input]}]
+      if {$offset > max($tolerance_ps, 0.5 * $stage)} {
+        lappend taken [list $gate $clock [$driver getInst] $input $offset $stage]
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach entry $taken {
+    lassign $entry gate clock buffer input offset stage
+    set parent [$input getNet]
+    set between [$clock getNet]
+    utl::info FLW 920 [format "%s: branch %.1f ps after the mean %.1f ps, its delay buffer %s (%.1f ps) removed" \
+      [$gate getName] $offset $mean [$buffer getName] $stage]
+    $clock disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $between
+    $clock connect $parent
+  }
+  global_route -end_incremental
+  utl::info FLW 923 "$port: [llength $taken] delay buffers in front of late clock gates removed"
+  if {[llength $taken]} {
+    uplevel #0 $estimate
+  }
+  return [llength $taken]
+}
+
 proc clock_tree::trim_leaves {port delay_master tolerance_ps passes estimate} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $delay_master]

@@ -3,9 +3,12 @@
 # to the supplies, and the route guides written again for the detailed router.
 #
 # Global route with the clock on M5 to M7 names the routed run's latest and earliest registers
-# (trial t1c: 71.8 ps there, 67.9 ps routed). The leaf drivers stay LVT (specification, Clock tree
-# and Vt): an early leaf gets an SLVT BUFx2 in front of its driver (flow/clock_tree.tcl).
+# (trial t1c: 71.8 ps there, 67.9 ps routed). First the gated branches that the tree stage's balance
+# left late lose their delay buffer (trial i on run v14's untrimmed global route: 21 buffers, the
+# latest register 419.4 to 411.6 ps); then the leaf drivers stay LVT (specification, Clock tree and
+# Vt), and an early leaf gets an SLVT BUFx2 in front of its driver (flow/clock_tree.tcl).
 source $::env(LIMAY_FLOW)/clock_tree.tcl
+clock_tree::drop_gate_delays clk 8 {estimate_parasitics -global_routing}
 clock_tree::trim_leaves clk BUFx2_ASAP7_75t_SL 8 4 {estimate_parasitics -global_routing}
 
 # In the stage's own order: parasitics, repair, then the placement and the new nets' routes. After
