@@ -7,10 +7,6 @@ foreach corner {slow fast} {
 }
 read_db $::env(COUPLING_ODB)
 
-set ::clock_tree_built 1
-source $::env(COUPLING_MODE_SDC)
-set_propagated_clock [all_clocks]
-
 # the block as routed, and with the track couplings doubled for late and dropped for early analysis
 set out $::env(COUPLING_OUT)
 foreach corner {slow fast} {
@@ -18,6 +14,15 @@ foreach corner {slow fast} {
   read_spef -corner ${corner}_tracks -max $out/tracks_max.spef
   read_spef -corner ${corner}_tracks -min $out/tracks_min.spef
 }
+
+# The mode's constraints come after the parasitics: their port budgets count from the register
+# nearest the mean clock arrival, chosen when they are read. Read before the parasitics, the shift
+# mode counted from a register 3.3 ps before the mean at FF on run v15's layout, and its port hold
+# read 5.4 ps harder than with the parasitics first (u_loader.skid_data[216]: +10.5 against
+# +15.9 ps, block alone).
+set ::clock_tree_built 1
+source $::env(COUPLING_MODE_SDC)
+set_propagated_clock [all_clocks]
 
 foreach corner {slow fast slow_tracks fast_tracks} {
   puts [format "slack %s %.2f %.2f %.2f" $corner [expr {[sta::worst_slack_scene $corner max] * 1e12}] \

@@ -3,6 +3,9 @@ proc fail {message} {
   exit 1
 }
 
+# hold with the reserved tracks switching, as with the block alone (specification, Clock tree and Vt)
+set hold_bound_ps 6
+
 # inputs
 set scripts [file dirname [file normalize [info script]]]
 set odb $::env(COUPLING_ODB)
@@ -85,6 +88,7 @@ foreach sdc $::env(COUPLING_SDC) {
 # report
 puts [format "%-16s %-6s %9s %9s %9s %11s %11s %11s" mode corner WNS TNS hold "block WNS" "block TNS" "block hold"]
 set negative {}
+set short {}
 foreach mode $modes {
   foreach corner {slow fast} {
     lassign [dict get $results $mode ${corner}_tracks] setup tns hold
@@ -93,12 +97,19 @@ foreach mode $modes {
     if {$setup < 0} {
       lappend negative "setup $mode $corner $setup ps"
     }
-    if {$hold < 0} {
-      lappend negative "hold $mode $corner $hold ps"
+    if {$hold < $hold_bound_ps} {
+      lappend short "hold $mode $corner $hold ps"
     }
   }
 }
+set misses {}
 if {[llength $negative]} {
-  fail "negative slack with the tracks filled: [join $negative {, }] (paths in $out/time_*.log)"
+  lappend misses "negative slack with the tracks filled: [join $negative {, }]"
 }
-puts "reserved_coupling: PASS, setup and hold met in every mode at both corners with the tracks filled"
+if {[llength $short]} {
+  lappend misses "hold under +$hold_bound_ps ps with the tracks filled: [join $short {, }]"
+}
+if {[llength $misses]} {
+  fail "[join $misses {; }] (paths in $out/time_*.log)"
+}
+puts "reserved_coupling: PASS, setup met and hold at least +$hold_bound_ps ps in every mode at both corners with the tracks filled"

@@ -201,7 +201,7 @@ nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 slow_libs=$(echo $nldm/asap7sc7p5t_{INVBUF,SEQ}_LVT_SS_nldm_*)
 fast_libs=$(echo $nldm/asap7sc7p5t_{INVBUF,SEQ}_LVT_FF_nldm_*)
 coupling() {
-  expect "$1" "coupling_$2" "$3" env COUPLING_ODB="$4" COUPLING_CASE_PERIOD="$5" COUPLING_SDC="$cases/coupling_case.sdc" \
+  expect "$1" "coupling_$2" "$3" env COUPLING_ODB="$4" COUPLING_CASE_PERIOD="$5" COUPLING_CASE_HOLD="${hold_uncertainty:-0}" COUPLING_SDC="$cases/coupling_case.sdc" \
     SLOW_LIB_FILES="$slow_libs" FAST_LIB_FILES="$fast_libs" COUPLING_OUT="build/scripts/coupling/$2" \
     openroad -exit -no_splash scripts/reserved_track_coupling.tcl
 }
@@ -210,11 +210,15 @@ slow_row() {
   awk -v want="$2" '$1 == "coupling_case" && $2 == "slow" { found = 1; print "slow setup " $3 " ps with the tracks, " $6 " ps without"
     ok = want == "relaxed" ? $3 > 0 && $6 > $3 : $3 < 0 && $6 >= 0 } END { exit !(found && ok) }' "$out/$1.log"
 }
-coupling pass relaxed "PASS, setup and hold met in every mode at both corners" $databases/coupling_routed.odb 1000
+coupling pass relaxed "PASS, setup met and hold at least +6 ps in every mode at both corners" $databases/coupling_routed.odb 1000
 expect pass coupling_relaxed_slack "slow setup" slow_row coupling_relaxed relaxed
 period=$(awk '$1 == "coupling_case" && $2 == "slow" { printf "%.3f", 1000 - ($3 + $6) / 2 }' "$out/coupling_relaxed.log")
 coupling fail tight "negative slack with the tracks filled: setup coupling_case slow" $databases/coupling_routed.odb "${period:-0}"
 expect pass coupling_tight_slack "slow setup" slow_row coupling_tight tight
+# 12 ps of hold uncertainty leaves the fast corner's hold (16.1 ps with the tracks filled) at about
+# 4 ps: met, but under the +6 ps bound
+hold_uncertainty=12 coupling fail hold_short "hold under +6 ps with the tracks filled: hold coupling_case fast" \
+  $databases/coupling_routed.odb 1000
 coupling fail open "signal nets without a routed wire (1): crd_tready" $databases/coupling_open.odb 1000
 coupling fail missing "reserved_coupling: missing $databases/no_such.odb" $databases/no_such.odb 1000
 fast_libs="" coupling fail no_fast_libs "FAST_LIB_FILES is empty" $databases/coupling_routed.odb 1000
