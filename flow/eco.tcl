@@ -10,11 +10,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
-set ::clock_tree_built 1
-source $::env(LIMAY_SDC)
-# as in the flow, the shift paths keep their hold repair
-unset_case_analysis [get_ports scan_en]
-
 # the extracted parasitics of every net
 set ::spef_dir $::env(RESULTS_DIR)/5_route_eco
 foreach file {tracks_max.spef tracks_min.spef} {
@@ -29,6 +24,14 @@ proc read_extracted {} {
   }
 }
 read_extracted
+# The constraints come after the parasitics: their port budgets count from the register nearest the
+# mean clock arrival, chosen when they are read. Read before the parasitics, on run v15's routed
+# database, that was u_mapper.u_merge.g_stage[2].lanes_q[113] in place of
+# u_mapper.u_out_window.slot1_data[60].
+set ::clock_tree_built 1
+source $::env(LIMAY_SDC)
+# as in the flow, the shift paths keep their hold repair
+unset_case_analysis [get_ports scan_en]
 source $::env(LIMAY_FLOW)/eco_clock.tcl
 
 proc eco_slack {} {
