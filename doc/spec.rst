@@ -875,8 +875,12 @@ route. Read with the global route's parasitics, the spread is set by leaves, not
 branches' balance: by a few leaves on one upper net of the register tree spread over about
 92 x 67 um (run v7), or by ungated leaves at the read manager (trial t1c). The bound stays;
 the attempts and figures are in runs/ (run w1, trial t7; run v7) and the README. At the end of
-global route a leaf whose registers arrive more than 8 ps before the mean gets an SLVT delay
-buffer in front of its driver, which stays LVT, as the rule below asks.
+global route, first a gated branch that arrives more than 8 ps, and more than half the delay
+buffer's stage, after the mean loses the delay buffer that the tree stage's balance put in front
+of its gate: the balance reads placement estimates and keeps a buffer once placed, and in run v15
+the branches it had delayed first were the latest registers of the block (365 to 373.5 ps). Then
+a leaf whose registers arrive more than 8 ps before the mean gets an SLVT delay buffer in front of
+its driver, which stays LVT, as the rule below asks.
 
 LVT is the base threshold for flops and logic. The clk tree's buffers, inverters and clock gates
 above its leaves are SLVT, which takes about 14% off the insertion (run c1, every tree cell
@@ -950,14 +954,16 @@ spacing, while the block is extracted with those tracks empty. A path that signs
 with a long M7 run would gain coupling capacitance and crosstalk on the chip. The block is
 therefore also timed on a copy of the routed database in which each reserved track carries a
 minimum-width M7 wire for the full die height, extracted with those wires counted as switching
-aggressors. The copy must meet setup and hold in every mode at both corners, as the block does,
-and the block is repaired until it does. The database and the views handed over keep the reserved
+aggressors. The copy must meet setup, and hold by at least +6 ps (Clock tree and Vt), in every
+mode at both corners, as the block does, and the block is repaired until it does. The database and the views handed over keep the reserved
 tracks empty. OpenSTA has no crosstalk delay, so the wires are counted as aggressors in the usual
 conservative way: each coupling capacitance between a block net and a track wire counts twice in
 late analysis (setup data, a hold check's capture clock) and not at all in early analysis (hold
-data, a setup check's capture clock), at both corners. The run is built
-(``scripts/reserved_track_coupling.tcl``, ``make reserved-coupling``) and has not yet been run on
-the routed block, which does not exist yet.
+data, a setup check's capture clock), at both corners. Each mode's constraints are read after
+the parasitics, since their port budgets count from the register nearest the mean clock arrival,
+chosen when they are read. The run is ``make reserved-coupling``
+(``scripts/reserved_track_coupling.tcl``); ``make signoff`` runs it on the final database, and the
+timing ECO repairs against the same parasitics.
 
 Test plan
 ---------
@@ -1012,5 +1018,4 @@ Test plan
      - IR drop at the 4 by 3 bump alignment
    * - reserved-track coupling run
      - timing with switching wires on all reserved tracks, func and shift, slow and fast corners
-       (built, tested on ORFS's routed gcd and on a small routed case; not yet run on the routed
-       block)
+       (on the final database in ``make signoff``; its own cases run on a small routed design)
