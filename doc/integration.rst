@@ -210,12 +210,13 @@ tests). A top that holds release 1.1 meets these:
 
 The mends keep every port, the register map and the cycle counts. The interface document
 describes the mended behaviour, including when a register write is in a tile's settings
-(Configuration fetch). No release carries the mends yet. Their layout is run v15 (README, RTL
-defects mended on main), one make signoff from a fresh clone at 31f0e94, which gives SIGNOFF PASS
-with setup +23.9 ps, hold +12.0 ps at FF (+11.25 ps in func and +4.58 ps in shift ps with the reserved tracks filled) and
-port skew 24.9 ps at SS against 45.45 ps; it is not a release. With the mends the netlist, SPEF,
-GDS, Liberty views and SDC change, the four reset synchronizer flops are off the scan chains, and
-the LEF abstract stays release 1.0's (run v15's final abstract has its MD5).
+(Configuration fetch). No release carries the mends yet. Their layout is run v16 (README, RTL
+defects mended on main), one make signoff from a fresh clone at daa91c9, which gives SIGNOFF PASS
+with setup +25.9 ps, hold +11.5 ps at FF (+9.74 ps in func and +11.23 ps in shift with the
+reserved tracks filled) and port skew 26.6 ps at SS against 45.45 ps; it is not a release. With
+the mends the netlist, SPEF, GDS, Liberty views and SDC change, the four reset synchronizer flops
+are off the scan chains, and the LEF abstract stays release 1.0's (run v16's final abstract has
+its MD5).
 
 Clocks and resets
 =================
@@ -256,7 +257,7 @@ tile with the settings it fetched.
 At power-up the top holds rst_n and ring_rst_n low together for at least four clk cycles. A
 configuration request is then dropped without an answer, and every handshake flop of the two
 exchanges is known, also in a four-state simulation of a netlist. Main's RTL does this from
-fae0e69, and the four-state check simulates its yosys netlist; the final netlist of run v15 has not
+fae0e69, and the four-state check simulates its yosys netlist; the final netlist of run v16 has not
 been simulated in four states. Releases 1.0 and 1.1 reset the core side of the exchange, which the
 ring side follows.
 

@@ -380,6 +380,15 @@ at both corners once a clock tree exists.
      - 0
      - clean
      - 70,965 cells at global route
+   * - v16
+     - daa91c9
+     - make signoff from a fresh clone, one commit: late gated branches lose the balance's delay buffer at global route, coupling run and ECO read the constraints after the parasitics: SIGNOFF PASS, 29 checks with record; own clock report fails on the mean insertion only (331.6 ps; skew 54.8 ps); coupling hold +9.74 ps at FF; not a release
+     - +25.9 (sign-off)
+     - 
+     - +11.5 FF (sign-off)
+     - 0
+     - clean
+     - 70,891 cells at global route
 
 Release 1.0
 -----------
@@ -440,4 +449,5 @@ Records
 - Layout of the mended RTL in one run (runs v11 and v12).
 - Port registers and the nets above the leaves (run v13).
 - LVT leaf drivers and one make signoff (runs v14 and v15).
+- Late gated branches, coupling hold in shift and one make signoff (run v16).
 - RTL freeze.

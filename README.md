@@ -192,9 +192,8 @@ Seven defects were found in the RTL after release 1.1, each against the interfac
 specification; the sixth came in with the mend of the fifth, and the seventh with the mend of the sixth. Releases 1.0 and 1.1 and the RTL
 frozen for 1.2 carry the first five, run v8 carries the sixth, b97dce6 and c04a89b to 670d598 carry the seventh, and main mends them all,
 and each has a test in the unit benches or the four-state check that fails on the old RTL and
-passes now (`make unit`, `make xprop`). CI (.ci/run) on a fresh clone of 31f0e94 with a clean
-environment passed all 11 steps (59 min at nice 19 beside run v15's detailed routing; about 20 min
-alone).
+passes now (`make unit`, `make xprop`). CI (.ci/run) on a fresh clone of daa91c9 with a clean
+environment passed all 11 steps (29 min at nice 19 beside run v16's first stages).
 
 | defect | mend | test | commit |
 |---|---|---|---|
@@ -210,21 +209,26 @@ The kit has no scan flop with an asynchronous clear, so the four reset synchroni
 only flops off the scan chains (specification, Modes). The place stage's io_placement step moved
 the frozen pins in run v7; from fc4d9c9 they are put back after it.
 
-Run v15 (runs/, run v15) lays out main's RTL with `make signoff` at 31f0e94 from a fresh clone,
-with an empty build folder and a clean environment (00:59 to 05:27, 26 December). At the end of
-global route a clk leaf whose registers arrive more than 8 ps before the mean gets an SLVT delay
-buffer in front of its driver, which stays LVT (547 buffers; clk registers 363.9 to 417.7 ps at
-global route against 346.3 to 417.7 ps untrimmed). The sign-off compares against runs/signoff.csv (run v13's figures) and gives SIGNOFF PASS, 29 checks passed, record among them (19 of 19 items within 2%). Its figures: setup +23.9 ps at SS
-in func, hold +12.0 ps at FF, +18.4 ps at TT and +27.8 ps at SS, so hold meets the
-specification's +6 ps at FF; port skew 24.9 ps at SS, 22.7 ps at TT and 21.1 ps at FF, 0 of 898 port registers over, against 45.45 ps; clock slew 38.2 ps at TT;
-LVS, DRC, gate-level simulation, equivalence, crossings (8 of 8), IR drop, power (80.97 mW), mutants (29 of 30, 20 of 20 in control logic) and coverage pass; 64,517 synthesized cells, cell area 10,859 um2, 555.3 mm of wire. Own scripts
-(build/signoff/own): scan flush, four-state reset (RTL and netlist), Vt mix (SLVT 2.8%), reserved
-tracks, floorplan (0 RVT cells of 71,567), reserved-track coupling (with its own bound of 0 ps: func setup +4.78 ps at SS, hold +11.25 ps at FF in func and +4.58 ps in shift, which misses the specification's +6 ps) and views (LEF MD5 dbf9c1da4886da05552e99f6bc46052a, release 1.0's) pass. The clock report fails and stands in
-signoff/pending: mean insertion 333.8 ps against 300 ps, and skew 65.0 ps against 60 ps (308.5 to
-373.5 ps; the latest registers on the u_map_queue row gates' branches, which the trim, delaying
-early leaves only, leaves late); its port register spread (west +21.4 / -10.2 ps) meets its bound.
-runs/route_v15.png is its final layout. No release carries main's RTL: release 1.1 (48f23e4) stays
-the released block.
+Run v16 (runs/, run v16) lays out main's RTL with `make signoff` at daa91c9 from a fresh clone,
+with an empty build folder and a clean environment (06:47 to 10:56, 26 December). At the end of
+global route, first a gated branch that the tree stage's balance left late loses the delay buffer
+in front of its gate (21 buffers), then a clk leaf whose registers arrive more than 8 ps before
+the mean gets an SLVT delay buffer in front of its driver, which stays LVT (421 buffers; clk
+registers 362.5 to 411.8 ps at global route). The sign-off compares against runs/signoff.csv
+(run v13's figures) and gives SIGNOFF PASS, 29 checks passed, record among them (19 of 19 items
+within their bounds). Its figures: setup +25.9 ps at SS in func, hold +11.5 ps at FF, +18.3 ps at
+TT and +29.8 ps at SS, so hold meets the specification's +6 ps; port skew 26.6 ps at SS, 23.7 ps
+at TT and 21.9 ps at FF, 0 of 898 port registers over, against 45.45 ps; clock slew 38.0 ps at TT;
+LVS, DRC, gate-level simulation, equivalence, crossings (8 of 8), IR drop, power (80.85 mW),
+mutants (29 of 30, 20 of 20 in control logic) and coverage pass; 64,517 synthesized cells, cell
+area 10,857 um2, 555.2 mm of wire. Own scripts (build/signoff/own): scan flush, four-state reset
+(RTL and netlist), Vt mix (SLVT 2.6%), reserved tracks, floorplan (0 RVT cells of 71,512),
+reserved-track coupling (bound +6 ps: func setup +1.13 ps at SS, hold +9.74 ps at FF in func and
++11.23 ps in shift with the tracks filled) and views (LEF MD5 dbf9c1da4886da05552e99f6bc46052a,
+release 1.0's) pass. The clock report fails on the mean insertion alone and stands in
+signoff/pending: 331.6 ps against 300 ps; its skew is 54.8 ps against 60 ps (309.6 to 364.4 ps)
+and its port register spread west +21.8 / -14.6 ps against 30 ps. runs/route_v16.png is its final
+layout. No release carries main's RTL: release 1.1 (48f23e4) stays the released block.
 
 The scripts of run v8's one-off edits stay in the tree and CI runs neither: flow/eco_sram_clock.tcl
 ran at a95c1cf inside run v8's ECO (`make eco LIMAY_ECO_PRE_REPAIR_TCL=$PWD/flow/eco_sram_clock.tcl`)
@@ -232,19 +236,24 @@ and flow/eco_sram_clock_rename.tcl at 1ff2019 before its final stage. The tree s
 SRAM clocks right from 59fb7fb, and the runs from v12 on need neither.
 
 Open for the mended RTL:
-- The clk mean insertion (333.8 ps in run v15's own clock report, missed after three attempts) and
-  the clk skew (65.0 ps against 60 ps; run v13 read 55.2 ps with RVT and SLVT leaf drivers) stand
-  in signoff/pending. Two attempts keep the leaf drivers LVT (21ef982 by size, 31f0e94 by SLVT
-  delay buffers on early leaves); a late leaf has no LVT way to be made earlier at its own driver.
-- Run v15's sign-off leaves one mutant alive: u_tile_control.u_ring_reset_sync.q held at 0 (the
+- The clk mean insertion (331.6 ps in run v16's own clock report, missed after three attempts)
+  stands in signoff/pending.
+- Run v16's sign-off, like run v15's, leaves one mutant alive: u_tile_control.u_ring_reset_sync.q held at 0 (the
   ring reset as tile control sees it) is not caught by the sign-off's benches (29 of 30 caught,
   above the bar of 85%). Whether a unit bench catches it was not run, and no better test has been
   written yet.
 - The ECO repairs hold again when its reading after the repair is under 8 ps, but not setup; run
-  v15's reading was setup +3.53 ps at SS with the tracks' couplings.
-- Hold in shift at FF with the reserved tracks filled is +4.58 ps in run v15's coupling run, under
-  the specification's +6 ps (+10.68 ps without the couplings); the own coupling script tests 0 ps,
-  not +6 ps, so it passes. Not traced.
+  v16's reading was setup +2.28 ps at SS with the tracks' couplings, and the coupling run's func
+  setup at SS is +1.13 ps.
+- The tree stage still reads the port budgets' reference register before any parasitics, and the
+  global route stage times the port paths against that choice; only the ECO and the coupling run
+  choose it after reading their parasitics (how the sign-off chooses it was not read). Its effect
+  on the stages' repairs was not measured.
+- Two changes to the tree stage that were tried for the skew went in neither the flow nor run v16,
+  since both spread the gated branches further at global route (runs/, run v16: trials x16 and
+  x17). One of them brought the far port leaf clknet_leaf_219_clk_regs within 14.5 ps of the port
+  registers' mean there; in run v16 that leaf is still the furthest port leaf (+18.4 ps at global
+  route).
 - A LIST_ERROR of a fault in the middle of a list can be late by the wait of the good beat ahead
   of it for a mapper read of the output bank (up to about 32 cycles by reading the RTL, 5 seen in
   the top-level bench). The acceptance bench checks LIST_ERROR within 16 cycles of the last beat for one rejected
@@ -383,7 +392,7 @@ Python 3 with docutils, and ImageMagick for the layout picture.
 | `make signoff-checks` | the own scripts on the final layout (scan flush, four-state reset, Vt mix, reserved tracks, floorplan, clock report, reserved-track coupling, views), then `signoff run signoff/limay_pce.toml` |
 | `make scan-flush`, `make xprop` | scan flush through every chain, four-state check in Icarus of the RTL and of a yosys netlist of it, from reset through eight dense tiles |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
-| `make reserved-coupling` | timing of 6_final.odb with a switching M7 wire on every reserved track (specification, Sign-off), in both modes at the flow's slow and fast corners beside the block's own figures. Track couplings count twice in late analysis and not at all in early analysis. It fails on a negative slack. Parasitics, logs and the coupled nets are written to build/reserved_coupling. |
+| `make reserved-coupling` | timing of 6_final.odb with a switching M7 wire on every reserved track (specification, Sign-off), in both modes at the flow's slow and fast corners beside the block's own figures. Track couplings count twice in late analysis and not at all in early analysis; each mode's constraints are read after the parasitics. It fails on a negative setup slack or a hold slack under +6 ps. Parasitics, logs and the coupled nets are written to build/reserved_coupling. |
 | `bash tests/cases/scripts/coupling_gcd.sh` | the same run on ORFS's asap7 gcd, routed with the reserved-track blockages (about 3 min, outside CI). It passes at a relaxed clock and fails at one where only the track coupling makes the slack negative. |
 | `python3 scripts/count_cells.py` | cells by unit against the plan's estimate |
 | `make clock-grt` | clk arrivals, each gated branch against the ungated mean, and the port registers against their own mean by clock net, at SS with global-route parasitics, on 5_1_grt.odb or another database (CLOCK_GRT_INPUT) |
